@@ -395,6 +395,12 @@ test-check-floorplan:
 		--settings tests/cases/bad_lane_settings.json; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed on the bad floorplan, as it must"; fi
+	@python3 scripts/check_floorplan.py --level zomba_fe --def tests/cases/bad_top_channel.def \
+		--settings tests/cases/bad_top_channel_settings.json > $(BUILD)/bad_top_channel.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "check_floorplan passed a top with a 12.05 um channel"; exit 1; fi; \
+	grep -h "12.050 um apart" $(BUILD)/bad_top_channel.log || { cat $(BUILD)/bad_top_channel.log; \
+		echo "check_floorplan failed, but not on the channel"; exit 1; }; \
+	echo "check_floorplan failed on the 12.05 um channel, as it must"
 
 # Each case breaks the placed lane in one way; the stage checks must stop every one.
 FLOW_FAULTS := unconstrained_endpoint unmatched_constraint illegal_macro unconnected_supply

@@ -52,9 +52,14 @@ set lane_gap 12.0
 set keep_out 12.0
 set south_strip 30.0
 set north_strip 30.0
-set row_width [expr {8 * $lane_width + 7 * $lane_gap}]
+# The lane pitch is a whole number of both the site (0.054 um) and the M5 track pitch
+# (0.048 um). place_macro moves a macro onto the routing tracks, so every lane then moves by
+# the same amount, and no channel grows past the gap after snapping.
+set lane_step 0.432
+set lane_pitch [expr {floor(($lane_width + $lane_gap) / $lane_step) * $lane_step}]
+set row_width [expr {7 * $lane_pitch + $lane_width}]
 set lane_y [snap $south_strip $row_height]
-set bank_y [snap [expr {$lane_y + $lane_height + $keep_out + $row_height}] $row_height]
+set bank_y [expr {ceil(($lane_y + $lane_height + $keep_out) / $row_height - 1e-6) * $row_height}]
 set regfile_y [snap [expr {$bank_y + $bank_height + $keep_out}] $row_height]
 set core_height [snap [expr {$regfile_y + max($regfile_height, $north_strip)}] $row_height]
 set core_width [snap [expr {max($row_width + 2 * $keep_out, 2.5 * ($core_height + 2 * $margin) - 2 * $margin)}] $site_width]
@@ -69,16 +74,24 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # LANE ROW
-# West to east in carrier order, all R0. The gap is rounded down to the site grid, so that it
-# never exceeds 12 um.
+# West to east in carrier order, all R0.
 set row_x [snap [expr {$margin + ($core_width - $row_width) / 2}] $site_width]
-set lane_pitch [expr {floor(($lane_width + $lane_gap) / $site_width) * $site_width}]
 set lane_x {}
 for {set carrier 0} {$carrier < 8} {incr carrier} {
   set x [expr {$row_x + $carrier * $lane_pitch}]
   lappend lane_x $x
   place_fixed [lindex $lanes $carrier] $x [expr {$margin + $lane_y}] R0
 }
+
+set channels {}
+foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+  set gap [expr {double([lindex [$east getLocation] 0] - [lindex [$west getLocation] 0] - [[$west getMaster] getWidth]) / $dbu}]
+  lappend channels [format %.3f $gap]
+  if {$gap > $lane_gap + 1e-6} {
+    flow_check_fail "channel of $gap um between [$west getName] and [$east getName]"
+  }
+}
+puts "floorplan: lane pitch [format %.3f $lane_pitch] um, channels $channels um"
 
 # HISTORY BAND
 # A bank belongs to the lane and hist_data word that its read data reaches.

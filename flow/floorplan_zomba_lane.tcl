@@ -1,9 +1,11 @@
 # OUTLINE
-# The core is sized from the cell area that the lane will have after the scan swap, at the
-# lane's utilization, and is about 1.75 times as tall as it is wide.
-set utilization 0.58
-set aspect 1.75
+# The outline is fixed by the top's floorplan: 65.556 x 113.04 um, sized for 58% of the core
+# once routed. The cell area after the scan swap is printed against it.
+set die_width 65.556
+set die_height 113.04
 set margin 1.08
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,16 +18,8 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {$cell_area / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area / $core_width / $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

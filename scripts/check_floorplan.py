@@ -8,9 +8,10 @@ import sys
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TARGETS = {
-    "zomba_lane": {"utilization": (56.0, 60.0), "top_layer": "M6"},
-    "zomba_fe": {"utilization": None, "top_layer": "M7"},
+    "zomba_lane": {"utilization": (56.0, 60.0), "top_layer": "M6", "die": (65.556, 113.04)},
+    "zomba_fe": {"utilization": None, "top_layer": "M7", "die": None},
 }
+FILL_PREFIXES = ("FILLER", "DECAP")
 KEEP_OUT_UM = 12.0
 LANE_GAP_UM = 12.0
 ORIENTS = {"zomba_lane": {"N"}, "fakeram7_256x32": {"N", "FN"}, "fakeregfile_32x46": {"N", "FN"}}
@@ -109,7 +110,14 @@ def check(level, design, settings, sizes, kinds):
     core_y0 = min(row[1] for row in design["rows"])
     core_y1 = max(row[1] for row in design["rows"]) + 0.27
 
+    # OUTLINE
+    width, height = die_x1 - die_x0, die_y1 - die_y0
+    print("die %.3f x %.3f um, %.0f um2" % (width, height, width * height))
+    if target["die"] and (abs(width - target["die"][0]) > 1e-3 or abs(height - target["die"][1]) > 1e-3):
+        fail("die %.3f x %.3f um, not the fixed outline %.3f x %.3f um" % ((width, height) + target["die"]))
+
     # UTILIZATION
+    # Fill and decap cells are left out, so that a routed layout reads as its placement did.
     cell_area, macros = 0.0, []
     for component in design["components"]:
         if component["master"] not in sizes:
@@ -121,11 +129,12 @@ def check(level, design, settings, sizes, kinds):
         width, height = oriented_size(sizes[component["master"]], component["orient"])
         if kinds.get(component["master"]) == "BLOCK":
             macros.append(dict(component, x1=component["x"] + width, y1=component["y"] + height))
-        else:
+        elif not component["master"].startswith(FILL_PREFIXES):
             cell_area += width * height
     macro_area = sum((m["x1"] - m["x"]) * (m["y1"] - m["y"]) for m in macros)
     utilization = 100.0 * cell_area / ((core_x1 - core_x0) * (core_y1 - core_y0) - macro_area)
-    print("utilization %.1f%% (cells %.1f um2)" % (utilization, cell_area))
+    print("utilization %.1f%% (cells %.1f um2, target 58%%)" % (utilization, cell_area)
+          if target["utilization"] else "utilization %.1f%% (cells %.1f um2)" % (utilization, cell_area))
     if target["utilization"]:
         low, high = target["utilization"]
         if not low <= utilization <= high:
@@ -143,13 +152,17 @@ def check(level, design, settings, sizes, kinds):
             gap = max(other["x"] - lane["x1"], lane["x"] - other["x1"], other["y"] - lane["y1"], lane["y"] - other["y1"])
             if gap < KEEP_OUT_UM - 1e-6:
                 fail("%s is %.2f um from %s" % (lane["name"], gap, other["name"]))
-    for west, east in zip(lanes, lanes[1:]):
-        gap = east["x"] - west["x1"]
+    channels = [east["x"] - west["x1"] for west, east in zip(lanes, lanes[1:])]
+    if channels:
+        print("channels %s um (at most %.0f um)" % (" ".join("%.3f" % gap for gap in channels), LANE_GAP_UM))
+    for west, east, gap in zip(lanes, lanes[1:], channels):
         if gap > LANE_GAP_UM + 1e-6 or gap < 0:
-            fail("lanes %s and %s are %.2f um apart" % (west["name"], east["name"], gap))
+            fail("lanes %s and %s are %.3f um apart" % (west["name"], east["name"], gap))
     if level == "zomba_fe":
         if len(lanes) != 8:
             fail("%d lanes, not 8" % len(lanes))
+        if len(channels) != 7:
+            fail("%d channels measured, not 7" % len(channels))
         order = [int(re.findall(r"\d+", lane["name"])[-1]) for lane in lanes]
         if order != sorted(order):
             fail("lanes west to east are carriers %s" % order)

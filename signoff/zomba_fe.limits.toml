@@ -57,3 +57,8 @@ output_ns = [0.0, 1.25]
 [[goal]]
 figure = "bench_msps"
 min = 61.44
+
+# Outline at RTL freeze: eight lanes with channels of at most 12 um, the history band and the north strip.
+[[goal]]
+figure = "die_area_um2"
+max = 153100

@@ -26,3 +26,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.0]
+
+# Outline at RTL freeze: 65.556 x 113.04 um, sized at 58% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 7411
