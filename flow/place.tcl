@@ -23,6 +23,16 @@ if {[info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY) eq "1"} {
   exit 0
 }
 
+# MACRO CLOCK SCHEDULE
+# Clocks are ideal until the tree is built, so the planned MACRO_EARLY offset is given to the
+# macro clock pins as latency, and placement and repair see the paths that will be routed.
+# The clock tree stage reads the constraints again, which removes it.
+if {$design eq "zomba_fe"} {
+  source flow/macro_clock.tcl
+  set macro_clock_pins [lmap term [macro_clock_terms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]
+  set_clock_latency -80 [get_pins $macro_clock_pins]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density [dict get $level density]
 
@@ -48,6 +58,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# SETUP REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 global_connect
