@@ -1,6 +1,6 @@
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
-THREADS ?= 2
+THREADS ?= 4
 
 include tools/tools.mk
 
@@ -8,7 +8,7 @@ include tools/tools.mk
 .PHONY: FORCE help ci model-test check-cases bench-signoff handoff signoff lane-synth lane-floorplan lane-place lane-abstract lane-equivalence lane-early \
 	top-synth top-floorplan top-place top-early check-floorplan test-check-floorplan \
 	test-flow-checks lane-scan-shift test-scan-shift top-scan-shift test-top-scan-shift ci-flow clean-lane clean-top \
-	lane-cts lane-route lane-final lane-gds lane-views top-cts top-route top-eco top-final top-gds top-views
+	lane-cts lane-route lane-final lane-gds lane-views top-cts top-route top-eco top-trim top-final top-gds top-views
 
 help:
 	@echo "targets: lane-synth lane-floorplan lane-place lane-abstract lane-equivalence"
@@ -16,7 +16,7 @@ help:
 	@echo "         lane-scan-shift test-check-floorplan test-flow-checks test-scan-shift"
 	@echo "         top-scan-shift test-top-scan-shift"
 	@echo "         lane-cts lane-route lane-final lane-gds lane-views"
-	@echo "         top-cts top-route top-eco top-final top-gds top-views"
+	@echo "         top-cts top-route top-eco top-trim top-final top-gds top-views"
 
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
@@ -70,9 +70,11 @@ TOP := $(BUILD)/zomba_fe
 # CONTENT STAMPS
 # A stage's stamp holds a hash of its input files and settings, and is rewritten only when
 # that hash changes, so a stage reruns when its inputs differ and not when they are only newer.
+# Paths are hashed relative to the checkout, so that a clone elsewhere keeps its stamps.
 define update_stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+@{ cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(filter-out FORCE,$^)); echo '$(patsubst $(ROOT)/%,%,$(1))'; } \
+	| sha256sum > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -291,12 +293,41 @@ $(TOP)/eco/zomba_fe.odb: $(TOP)/eco/inputs.sha
 
 top-eco: $(TOP)/eco/zomba_fe.odb
 
-$(TOP)/final/inputs.sha: FORCE $(TOP)/eco/zomba_fe.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/final.tcl $(TOP_BACKEND_FLOW)
+# MACRO CLOCK TRIM
+# The 38 macro clock pins are measured flat at SS and FF on the routed top, the branch is
+# trimmed towards the planned offsets, and the trimmed layout is measured again. The clock
+# check's verdict on the layout before the trim is only read for its table.
+TRIM := $(TOP)/trim
+TRIM_INPUTS := $(TOP)/eco/zomba_fe.odb $(LANE)/final/zomba_lane.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/trim.tcl \
+	flow/eco_common.tcl flow/macro_clock.tcl flow/measure_clocks.tcl scripts/check_clocks.py $(TOP_BACKEND_FLOW)
+
+$(TRIM)/inputs.sha: FORCE $(TRIM_INPUTS)
+	$(call update_stamp,$(THREADS) $(FF_LIBS) $(DONT_USE))
+
+$(TRIM)/zomba_fe.odb: $(TRIM)/inputs.sha
+	@echo "layout: zomba_fe macro clock trim"
+	rm -rf $(TRIM)/before $(TRIM)/after && mkdir -p $(TRIM)/before $(TRIM)/after
+	@$(call flat_clocks,$(TRIM)/before,$(TOP)/eco/zomba_fe.v,$(TOP)/eco/zomba_fe.spef,$(LANE)/final/zomba_lane.v,$(strip \
+		$(LANE)/final/$$rc.spef),routed,routed)
+	@python3 scripts/check_clocks.py --run $(TRIM)/before --schedule $(TRIM)/before.csv > $(TRIM)/before.txt || true
+	@test "$$(grep -c '^MACRO_EARLY' $(TRIM)/before.csv)" = 76 || { cat $(TRIM)/before.txt; echo "FAIL: no table of 76 pin errors"; exit 1; }
+	@$(call top_backend_env,$(TRIM),$(TOP_SDC),$(TOP)/eco/zomba_fe.odb,,slow fast,$(TOP_SHIFT_SDC)) \
+		TRIM_TABLE=$(TRIM)/before.csv $(LAYOUT_CMD) -log $(TRIM)/trim.log flow/trim.tcl > /dev/null
+	@$(call flat_clocks,$(TRIM)/after,$(TRIM)/zomba_fe.v,$(TRIM)/zomba_fe.spef,$(LANE)/final/zomba_lane.v,$(strip \
+		$(LANE)/final/$$rc.spef),routed,routed)
+	@python3 scripts/check_clocks.py --run $(TRIM)/after --schedule $(TRIM)/after.csv > $(TRIM)/after.txt || true
+	@echo "before the trim:"; grep -h "offset" $(TRIM)/before.txt
+	@echo "after the trim:"; grep -h "offset" $(TRIM)/after.txt
+	@cat $(TRIM)/trim.figures.rpt
+
+top-trim: $(TRIM)/zomba_fe.odb
+
+$(TOP)/final/inputs.sha: FORCE $(TRIM)/zomba_fe.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/final.tcl $(TOP_BACKEND_FLOW)
 	$(call update_stamp,$(THREADS) $(FF_LIBS) $(DONT_USE))
 
 $(TOP)/final/zomba_fe.odb: $(TOP)/final/inputs.sha
 	@echo "layout: zomba_fe final"
-	@$(call top_backend_env,$(TOP)/final,$(TOP_SDC),$(TOP)/eco/zomba_fe.odb,,slow fast,$(TOP_SHIFT_SDC)) \
+	@$(call top_backend_env,$(TOP)/final,$(TOP_SDC),$(TRIM)/zomba_fe.odb,,slow fast,$(TOP_SHIFT_SDC)) \
 		$(LAYOUT_CMD) -log $(TOP)/final/final.log flow/final.tcl > /dev/null
 	@cat $(TOP)/final/final.figures.rpt
 

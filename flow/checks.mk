@@ -51,21 +51,28 @@ if [ "$(2)" = placed ]; then \
 fi
 endef
 
+# One flat session a corner. $(1) folder, $(2) top netlist, $(3) top parasitics, $(4) lane netlist,
+# $(5) lane parasitics, where $$rc names the corner's extraction (slow or fast), $(6) and $(7) the
+# top's and the lane's data (routed, placed or synth).
+define flat_clocks
+for pair in SS:slow FF:fast; do \
+	corner=$${pair%%:*}; rc=$${pair##*:}; \
+	if [ $$corner = SS ]; then libs="$(SS_LIBS) $(MACRO_LIBS)"; else libs="$(FF_LIBS) $(MACRO_LIBS)"; fi; \
+	echo "flat clocks and timing: $$corner, top $(6), lane $(7)"; \
+	CORNER=$$corner OUT_DIR=$(1) LIB_FILES="$$libs" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+		SDC_FILE=$(TOP_SDC) TOP_DATA=$(6) LANE_DATA=$(7) CHECK_HOOKS=$(CHECK_HOOKS) \
+		TOP_NETLIST=$(2) TOP_SPEF=$(3) LANE_NETLIST=$(4) LANE_SPEF=$(5) \
+		$(LAYOUT_CMD) -log $(1)/$$corner.log flow/measure_clocks.tcl > /dev/null \
+		|| { grep -h "Error" $(1)/$$corner.log | head -5; echo "FAIL: flat session $$corner"; exit 1; }; \
+done
+endef
+
 measure-clocks:
 	rm -rf $(CLOCK_RUN) && mkdir -p $(CLOCK_RUN)
 	@$(call estimate_level,zomba_lane,$(LANE_DATA),$(SS_LIBS))
 	@$(call estimate_level,zomba_fe,$(TOP_DATA),$(TOP_LIBS))
-	@for pair in SS:slow FF:fast; do \
-		corner=$${pair%%:*}; rc=$${pair##*:}; \
-		if [ $$corner = SS ]; then libs="$(SS_LIBS) $(MACRO_LIBS)"; else libs="$(FF_LIBS) $(MACRO_LIBS)"; fi; \
-		echo "flat clocks and timing: $$corner, top $(TOP_DATA), lane $(LANE_DATA)"; \
-		CORNER=$$corner OUT_DIR=$(CLOCK_RUN) LIB_FILES="$$libs" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-			SDC_FILE=$(TOP_SDC) TOP_DATA=$(TOP_DATA) LANE_DATA=$(LANE_DATA) CHECK_HOOKS=$(CHECK_HOOKS) \
-			TOP_NETLIST=$(call flat_netlist,zomba_fe,$(TOP_DATA)) TOP_SPEF=$(call flat_spef,zomba_fe,$(TOP_DATA)) \
-			LANE_NETLIST=$(call flat_netlist,zomba_lane,$(LANE_DATA)) LANE_SPEF=$(call flat_spef,zomba_lane,$(LANE_DATA)) \
-			$(LAYOUT_CMD) -log $(CLOCK_RUN)/$$corner.log flow/measure_clocks.tcl > /dev/null \
-			|| { grep -h "Error" $(CLOCK_RUN)/$$corner.log | head -5; echo "FAIL: flat session $$corner"; exit 1; }; \
-	done
+	@$(call flat_clocks,$(CLOCK_RUN),$(call flat_netlist,zomba_fe,$(TOP_DATA)),$(call flat_spef,zomba_fe,$(TOP_DATA)),$(strip \
+		$(call flat_netlist,zomba_lane,$(LANE_DATA))),$(call flat_spef,zomba_lane,$(LANE_DATA)),$(TOP_DATA),$(LANE_DATA))
 
 check-clocks: measure-clocks
 	python3 scripts/check_clocks.py --run $(CLOCK_RUN) --schedule $(CHECKS)/skew_schedule.csv

@@ -35,14 +35,11 @@ if {$design eq "zomba_fe"} {
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   {*}$tree_options
 if {$design eq "zomba_fe"} {
-  # The offset is planned at -80 ps at SS and about -42 ps at FF, each to be built within 20 ps.
-  # Part of the difference between the branches is wire, which does not speed up at FF, so
-  # the built offset at FF is about 0.68 of that at SS, not the planned 0.53, and the 32 banks
-  # spread by about 18 ps at SS. Routed, the offset lands 13 to 22 ps earlier than this
-  # placement estimate (aimed at -66: built -97 to -79 at SS and -66 to -54 at FF; aimed at
-  # -52, on the next RTL: -74 to -56 at SS and -50 to -40 at FF). The aim of -60 centres the
-  # routed offset near -73 at SS and -50 at FF, inside both tolerances.
-  macro_clock_attach -60.0 4.0 [lsearch -inline $::env(SLOW_LIB_FILES) *zomba_lane*]
+  # The offset is planned at -80 ps at SS and about -42 ps at FF. The branch is built of short
+  # buffered segments, so that its delay, and the offset with it, is mostly cell delay and
+  # scales between the corners as the plan assumes. The ECO stage trims each pin on the routed
+  # layout.
+  macro_clock_attach -80.0 4.0 [lsearch -inline $::env(SLOW_LIB_FILES) *zomba_lane*]
   macro_clock_align smp_clk u_clock_sample 10.0
   macro_clock_align hclk u_clock_host 10.0
 }

@@ -12,28 +12,9 @@ foreach corner $corners {
   read_spef -corner $corner $stage_dir/start.spef
 }
 
+source flow/eco_common.tcl
+
 # BEFORE
-proc eco_cells {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-
-proc eco_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    dict set pins [$net getName] [lsort [lmap term [$net getITerms] {
-      list [[$term getInst] getName] [[$term getMTerm] getName]
-    }]]
-  }
-  return $pins
-}
-
 remove_fillers
 set cells_before [eco_cells $block]
 set pins_before [eco_pins $block]
@@ -60,56 +41,9 @@ if {[info exists ::flow_shift_scenes]} {
 }
 repair_timing -hold -hold_margin $hold_margin {*}[layout_missed_only hold]
 
-# PLACEMENT
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# A net is routed again where its pins changed or one of its cells moved or was resized.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name pins} [eco_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added,\
-  [dict size $touched] nets routed again"
-global_route -end_incremental
-
-# DETAILED ROUTE
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+# PLACEMENT AND WIRES OF CHANGED NETS
+eco_place $block $cells_before
+eco_route $block $cells_before $pins_before $stage_dir/drc.rpt
 
 # The final stage places the fill.
 global_connect
@@ -120,6 +54,7 @@ set faults [layout_wiring_faults]
 # RESULTS
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
 foreach scene [concat $corners [expr {[info exists ::flow_shift_scenes] ? $::flow_shift_scenes : {}}]] {

@@ -179,7 +179,7 @@ proc macro_clock_attach {offset_ps tolerance_ps lane_lib} {
   }
   set pins [lmap term [macro_clock_terms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]
   clock_tree_synthesis -clk_nets [$branch getName] -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    {*}[layout_tree_bounds 10 60]
+    -distance_between_buffers 40 {*}[layout_tree_bounds 10 60]
   set insertion [macro_clock_lane_insertion $lane_lib]
   estimate_parasitics -placement
   set partners [macro_clock_partners $pins]
