@@ -361,7 +361,7 @@ top-views: $(TOP)/views/zomba_fe.lef
 # Every view that chip integration takes, for both levels, in one folder.
 HANDOFF := $(BUILD)/handoff
 handoff_level = mkdir -p $(HANDOFF)/$(1) && \
-	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).sdc \
+	cp $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v \
 		$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib \
 		$(BUILD)/$(1)/views/$(1)_ff.lib $(HANDOFF)/$(1)/ && \
 	cp $(BUILD)/$(1)/final/slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef && \
@@ -372,17 +372,33 @@ handoff: lane-gds lane-views top-gds top-views
 	rm -rf $(HANDOFF)
 	$(call handoff_level,zomba_lane)
 	$(call handoff_level,zomba_fe)
+	cp doc/skew_schedule.rst $(HANDOFF)/
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.txt
 	@ls $(HANDOFF)/*
+
+# The case is a folder of one-line stand-ins for the files that tests/cases/handoff_bad.txt
+# lists, which lacks the lane's TT Liberty.
+.PHONY: test-handoff-manifest
+test-handoff-manifest:
+	@rm -rf $(BUILD)/handoff_test && mkdir -p $(BUILD)/handoff_test/bad
+	@while read -r file; do mkdir -p $$(dirname $(BUILD)/handoff_test/bad/$$file); \
+		echo "stand-in" > $(BUILD)/handoff_test/bad/$$file; done < tests/cases/handoff_bad.txt
+	@$(call expect_failure,python3 scripts/handoff_manifest.py --folder $(BUILD)/handoff_test/bad \
+		--out $(BUILD)/handoff_test/manifest.txt,$(BUILD)/handoff_test/manifest.log,handoff_manifest,^FAIL missing zomba_lane/zomba_lane_tt.lib)
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each, lane first, then the
-# project's own checks. Every step runs; the target fails if any of them failed.
+# project's own checks. Every step runs; the target fails if any of them failed. RECORD=1
+# rewrites runs/signoff.csv from the run; otherwise the run is compared with it.
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
+
 signoff: handoff
 	@failed=""; \
-	signoff run signoff/zomba_lane.toml -j $(JOBS) || failed="$$failed zomba_lane"; \
-	signoff run signoff/zomba_fe.toml -j $(JOBS) || failed="$$failed zomba_fe"; \
-	$(MAKE) own-checks lane-scan-shift || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+	signoff run signoff/zomba_lane.toml -j $(JOBS) $(SIGNOFF_RECORD) || failed="$$failed zomba_lane"; \
+	signoff run signoff/zomba_fe.toml -j $(JOBS) $(SIGNOFF_RECORD) || failed="$$failed zomba_fe"; \
+	$(MAKE) own-checks check-floorplan lane-scan-shift top-scan-shift || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off passed: zomba_lane, zomba_fe and the own checks"
 
 # EQUIVALENCE
 # The proof runs in the real build folder, with its inputs one folder below it.
@@ -501,7 +517,7 @@ bench-signoff:
 	signoff run signoff/zomba_fe.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/ci_top
 
 # CI
-ci: model-test check-cases bench-assertions test-bench-assertions bench-signoff ci-flow
+ci: model-test check-cases bench-assertions test-bench-assertions test-handoff-manifest bench-signoff ci-flow
 
 ci-flow:
 	$(MAKE) lane-place test-flow-checks lane-equivalence check-floorplan test-check-floorplan \
