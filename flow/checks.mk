@@ -161,7 +161,7 @@ test-own-checks: test-check-hold-area test-check-slvt-share test-check-clocks te
 SCHEDULE_RUN ?= the current build
 skew-schedule: check-clocks
 	python3 scripts/skew_schedule_doc.py --schedule $(CHECKS)/skew_schedule.csv --run "$(SCHEDULE_RUN)" \
-		--out doc/skew_schedule.rst
+		--clocks $(CLOCK_RUN) --out doc/skew_schedule.rst
 
 # BENCH UNDER THE SIMULATOR
 # The sign-off command runs the bench without the concurrent assertions of the RTL, so every

@@ -94,6 +94,7 @@ close $sinks
 # A macro's offset counts against the clk_core registers that launch into its inputs and
 # capture from its outputs.
 set partners [open $out_dir/partners.csv w]
+set partner_mean {}
 puts $partners "macro,inputs,launching,outputs,capturing,launch_late_ps,capture_late_ps"
 foreach cell $macros {
   set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
@@ -115,6 +116,10 @@ foreach cell $macros {
     }
   }
   puts $partners "[get_full_name $cell],[llength $inputs],[llength $launch],[llength $outputs],[llength $capture],[join $launch { }],[join $capture { }]"
+  set latencies [concat $launch $capture]
+  if {[llength $latencies] > 0} {
+    dict set partner_mean [get_full_name $cell] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  }
 }
 close $partners
 
@@ -135,3 +140,126 @@ foreach {check delay} {setup max hold min} {
 }
 puts $summary "end"
 close $summary
+
+# PATHS THAT THE MACRO OFFSETS SERVE
+# Worst setup paths launched at each group's clock pins and worst hold paths captured there,
+# timed as built and again with every macro clock pin moved to the mean late arrival of its
+# partner registers. A failure here leaves served_paths.csv unwritten and its reason in
+# served_paths.error, so the clock checks above still run.
+file delete $out_dir/served_paths.csv $out_dir/served_paths.error
+if {[catch {
+  set served {}
+  dict for {master clock_pins} $macro_clock_pins {
+    set cells [get_cells -filter "ref_name == $master"]
+    set inputs [get_pins -of_objects $cells -filter "direction == input && is_clock == 0"]
+    foreach clock_pin $clock_pins {
+      set group $master/$clock_pin
+      set group_pins [lmap pin [get_pins -of_objects $cells -filter "name == $clock_pin"] {get_full_name $pin}]
+
+      set found {}
+      foreach path [find_timing_paths -from [get_pins $group_pins] -path_delay max -sort_by_slack \
+                      -group_path_count 5 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        set launch_pin [get_full_name [get_cells -of_objects $start]]/$clock_pin
+        if {$launch_pin ni $group_pins || [get_property $start direction] ne "output"} {
+          error "$group setup path starts at [get_full_name $start], not at a macro output"
+        }
+        lappend found [list [get_property $path slack] $start [get_property $path endpoint] $launch_pin]
+      }
+      foreach item [lrange [lsort -real -index 0 $found] 0 4] {
+        lappend served [list $group setup max {*}$item]
+      }
+
+      set found {}
+      foreach path [find_timing_paths -to $inputs -path_delay min -sort_by_slack \
+                      -group_path_count 4096 -endpoint_path_count 1] {
+        set capture_pin [get_full_name [get_property $path endpoint_clock_pin]]
+        if {$capture_pin in $group_pins} {
+          lappend found [list [get_property $path slack] [get_property $path startpoint] \
+                           [get_property $path endpoint] $capture_pin]
+        }
+      }
+      foreach item [lrange [lsort -real -index 0 $found] 0 4] {
+        lappend served [list $group hold min {*}$item]
+      }
+    }
+  }
+
+  # Offsets out
+  # Clock latency on a sink pin is ignored under propagated clocks, so each pin is moved by an
+  # assigned delay on the net that feeds it. The timer derates that delay like any wire, so
+  # the gain is read back after a first setting and the delay set again. The timer also takes
+  # the larger of a min and a max assigned delay as late, so one value serves both: the late
+  # arrival, which these paths use, lands on the mean, and the early arrival moves about 0.9
+  # times as far.
+  set moves {}
+  foreach cell $macros {
+    set name [get_full_name $cell]
+    if {![dict exists $partner_mean $name]} {
+      error "$name has no partner registers"
+    }
+    foreach clock_pin [dict get $macro_clock_pins [get_property $cell ref_name]] {
+      set pin [get_pins -of_objects $cell -filter "name == $clock_pin"]
+      set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        error "[get_full_name $pin] has [llength $drivers] clock drivers, not 1"
+      }
+      dict set moves [get_full_name $pin] [list $pin $drivers [get_property $pin arrival_max_rise] \
+        [get_property $pin arrival_min_rise] [dict get $partner_mean $name] [get_property $drivers arrival_max_rise]]
+    }
+  }
+  dict for {name move} $moves {
+    lassign $move pin driver late early target driver_late
+    set_assigned_delay -net -from $driver -to $pin [expr {$target - $driver_late}]
+  }
+  set gains {}
+  dict for {name move} $moves {
+    lassign $move pin driver late early target driver_late
+    dict set gains $name [expr {([get_property $pin arrival_max_rise] - $driver_late) / ($target - $driver_late)}]
+  }
+  dict for {name move} $moves {
+    lassign $move pin driver late early target driver_late
+    set_assigned_delay -net -from $driver -to $pin [expr {($target - $driver_late) / [dict get $gains $name]}]
+  }
+  dict for {name move} $moves {
+    lassign $move pin driver late early target
+    set moved_late [get_property $pin arrival_max_rise]
+    puts "served paths: $name late $late to $moved_late ps (target $target), early $early to [get_property $pin arrival_min_rise] ps"
+    if {abs($moved_late - $target) > 0.5} {
+      error "$name moved to $moved_late ps, not $target ps"
+    }
+  }
+
+  # Same paths without the offsets
+  set rows {}
+  set rank 0
+  set last_kind ""
+  foreach item $served {
+    lassign $item group check delay slack start end clock_pin
+    if {"$group $check" ne $last_kind} {
+      set rank 0
+      set last_kind "$group $check"
+    }
+    incr rank
+    set paths [find_timing_paths -through $start -to $end -path_delay $delay -group_path_count 1 \
+                 -endpoint_path_count 1]
+    if {[llength $paths] != 1} {
+      error "[get_full_name $start] to [get_full_name $end]: [llength $paths] paths once moved"
+    }
+    lassign [dict get $moves $clock_pin] pin driver late early target
+    lappend rows [join [list $corner $group $check $rank [get_full_name $start] [get_full_name $end] $clock_pin \
+                          [format %.2f [expr {$target - $late}]] [format %.2f $slack] \
+                          [format %.2f [get_property [lindex $paths 0] slack]]] ,]
+  }
+  set channel [open $out_dir/served_paths.csv w]
+  puts $channel "corner,group,check,rank,startpoint,endpoint,clock_pin,clock_shift_ps,slack_built_ps,slack_without_ps"
+  foreach row $rows {
+    puts $channel $row
+  }
+  close $channel
+} message]} {
+  puts "served paths: $message"
+  set channel [open $out_dir/served_paths.error w]
+  puts $channel $message
+  close $channel
+}

@@ -1,8 +1,20 @@
 """Write the skew schedule hand-off document from the clock check's table."""
 import argparse
 import csv
+import os
 import sys
 from collections import defaultdict
+
+SERVED_COLUMNS = ["corner", "group", "check", "rank", "startpoint", "endpoint", "clock_pin",
+                  "clock_shift_ps", "slack_built_ps", "slack_without_ps"]
+# Group, heading, output bus of a launching macro, paths expected per check. The register
+# files' outputs are timed from rclk alone, so wclk launches no setup path.
+SERVED_GROUPS = [
+    ("fakeram7_256x32/clk", "History bank clocks", "rd_out[", {"setup": 5, "hold": 5}),
+    ("fakeregfile_32x46/rclk", "Register file read clocks", "rdata_out[", {"setup": 5, "hold": 5}),
+    ("fakeregfile_32x46/wclk", "Register file write clocks", None, {"setup": 0, "hold": 5}),
+]
+SHOWN = [("setup", "SS"), ("hold", "FF")]
 
 
 def group_of(sink):
@@ -15,10 +27,72 @@ def group_of(sink):
     raise ValueError("unknown macro clock sink: " + sink)
 
 
+def read_served(clocks, corner):
+    folder = os.path.join(clocks, corner)
+    table = os.path.join(folder, "served_paths.csv")
+    if not os.path.isfile(table):
+        reason = os.path.join(folder, "served_paths.error")
+        if os.path.isfile(reason):
+            sys.exit("FAIL: no served paths at %s: %s" % (corner, open(reason).read().strip()))
+        sys.exit("FAIL: missing " + table)
+    with open(table) as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != SERVED_COLUMNS:
+        sys.exit("FAIL: %s: header is not %s" % (table, ",".join(SERVED_COLUMNS)))
+
+    paths = defaultdict(list)
+    for line, row in enumerate(rows[1:], 2):
+        where = "%s line %d" % (table, line)
+        if len(row) != len(SERVED_COLUMNS):
+            sys.exit("FAIL: %s: %d fields, not %d" % (where, len(row), len(SERVED_COLUMNS)))
+        entry = dict(zip(SERVED_COLUMNS, row))
+        if entry["corner"] != corner:
+            sys.exit("FAIL: %s: corner %s in the %s folder" % (where, entry["corner"], corner))
+        if entry["check"] not in ("setup", "hold"):
+            sys.exit("FAIL: %s: check '%s'" % (where, entry["check"]))
+        try:
+            entry["rank"] = int(entry["rank"])
+            for column in ("clock_shift_ps", "slack_built_ps", "slack_without_ps"):
+                entry[column] = float(entry[column])
+        except ValueError as error:
+            sys.exit("FAIL: %s: %s" % (where, error))
+        paths[(entry["group"], entry["check"])].append((where, entry))
+
+    known = {(group, check) for group, _, _, counts in SERVED_GROUPS for check in counts}
+    for key in paths:
+        if key not in known:
+            sys.exit("FAIL: %s: unknown group and check %s %s" % (table, key[0], key[1]))
+    for group, _, output, counts in SERVED_GROUPS:
+        clock = group.split("/")[1]
+        for check, count in counts.items():
+            found = paths[(group, check)]
+            if len(found) != count:
+                sys.exit("FAIL: %s: %d %s paths for %s, expected %d" % (table, len(found), check, group, count))
+            for rank, (where, entry) in enumerate(found, 1):
+                macro, pin = entry["clock_pin"].rsplit("/", 1)
+                macro_pin = entry["startpoint"] if check == "setup" else entry["endpoint"]
+                if entry["rank"] != rank:
+                    sys.exit("FAIL: %s: rank %d out of order" % (where, entry["rank"]))
+                if pin != clock:
+                    sys.exit("FAIL: %s: clock pin %s is not a %s pin" % (where, entry["clock_pin"], clock))
+                if rank > 1 and entry["slack_built_ps"] < found[rank - 2][1]["slack_built_ps"]:
+                    sys.exit("FAIL: %s: paths not sorted by slack" % where)
+                if not macro_pin.startswith(macro + "/") or macro_pin == entry["clock_pin"]:
+                    sys.exit("FAIL: %s: %s is not a data pin of %s" % (where, macro_pin, macro))
+                if check == "setup" and not macro_pin.startswith(macro + "/" + output):
+                    sys.exit("FAIL: %s: setup path starts at %s, not at a macro output" % (where, macro_pin))
+    return paths
+
+
+def literal(name):
+    return "``%s``" % name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--schedule", required=True)
     parser.add_argument("--run", required=True, help="commit or run that built the layout")
+    parser.add_argument("--clocks", required=True, help="folder with SS/ and FF/ from the flat clock sessions")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -77,6 +151,66 @@ def main():
             "     - %.1f" % max(errors),
             "     - %s, %s" % ("/".join(map(str, launch)), "/".join(map(str, capture))),
         ]
+    served = {corner: read_served(arguments.clocks, corner) for corner in ("SS", "FF")}
+    residual = max(abs(entry["slack_built_ps"] - entry["slack_without_ps"] - entry["clock_shift_ps"])
+                   for check, corner in SHOWN for (group, kind), found in served[corner].items()
+                   if kind == check for _, entry in found)
+    lines += [
+        "",
+        "Paths served",
+        "------------",
+        "",
+        "The tables below list, for each group of macro clock pins, the five worst",
+        "setup paths launched at the macro outputs at SS and the five worst hold",
+        "paths captured at the macro inputs at FF, one path per endpoint. The",
+        "register files' outputs are timed from rclk alone, so the write clocks",
+        "launch no setup path and their table holds hold paths only.",
+        "",
+        "The slack without the offset is measured, not estimated. In the same flat",
+        "session, every macro clock pin is moved later to the mean late arrival of",
+        "its partner registers, which takes out its MACRO_EARLY offset, and the",
+        "same start and end points are timed again. Clock latency set on a sink pin",
+        "is ignored under propagated clocks, so the pin is moved by an assigned",
+        "delay on the net that feeds it. The timer derates that delay like any",
+        "wire, so it is set once, the gain is read back at the pin and it is set",
+        "again. The late arrival at every pin must land within 0.5 ps of the mean",
+        "before the paths are timed. It is the late arrival that launches these",
+        "setup paths and captures these hold paths. The early arrival moves about",
+        "0.9 times as far, because the same delay takes the early derate, and no",
+        "path in the tables uses it. The clock tree above the pin does not change,",
+        "so neither does the reconvergence credit.",
+        "",
+        "A later macro clock launches a setup path from the macro outputs later",
+        "and captures a hold path at the macro inputs later, so both slacks fall",
+        "by the clock move, which is the pin's offset as built. In the tables the",
+        "two slacks differ by the clock move to within %.2f ps." % residual,
+    ]
+    for group, heading, _, _ in SERVED_GROUPS:
+        lines += [
+            "",
+            heading,
+            "~" * len(heading),
+            "",
+            ".. list-table::",
+            "   :header-rows: 1",
+            "",
+            "   * - Check",
+            "     - Startpoint",
+            "     - Endpoint",
+            "     - Clock moved (ps)",
+            "     - Slack built (ps)",
+            "     - Slack without offset (ps)",
+        ]
+        for check, corner in SHOWN:
+            for _, entry in served[corner][(group, check)]:
+                lines += [
+                    "   * - %s %s" % (check, corner),
+                    "     - " + literal(entry["startpoint"]),
+                    "     - " + literal(entry["endpoint"]),
+                    "     - %.1f" % entry["clock_shift_ps"],
+                    "     - %.1f" % entry["slack_built_ps"],
+                    "     - %.1f" % entry["slack_without_ps"],
+                ]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
