@@ -34,6 +34,7 @@ OP_STAGGER = 0x16
 OP_SAME_CHECK = 0x17
 OP_RESET_EDGE = 0x18
 OP_SWEEP_READ = 0x19
+OP_SMP_EDGE = 0x1A
 
 AHB_WRITE = 1
 AHB_NOWAIT = 2
@@ -339,6 +340,10 @@ class Scenario:
     def sweep_read(self, path, count, first_line, start, rate):
         self.op(OP_SWEEP_READ, a=path, b=count, c=first_line, d=start, e=rate & (2 ** 64 - 1))
 
+    def smp_edge(self):
+        """Wait for an smp_clk edge, so that the next operations keep their phase to smp_clk."""
+        self.op(OP_SMP_EDGE)
+
     # FILES
 
     def finish(self):
@@ -455,7 +460,7 @@ def run_workload(taps):
     return scenario
 
 
-# Samples that carrier 2's stalled output holds: the eight FIFO entries and the output register.
+# Samples that a stalled output holds: the eight FIFO entries and the output register.
 OUTPUT_HELD = 9
 # Idle cycles from the strobe to the sample reset. The reset falls just before the edge of cycle 42
 # (cycle 0 captures the strobe one edge after the bench drives it), and the lane's copy of the FIFO
@@ -501,16 +506,15 @@ def run_reset_sample(taps):
     assert scenario.model.underrun == 0x08
     scenario.check_flags(overflow=0)
 
-    # reset at the write of a sample that finds carrier 2's output FIFO full
-    scenario.out_ready(0x04, 0)
+    # reset at the write of a sample that finds every output FIFO full
+    scenario.out_ready(0xFF, 0)
     scenario.idle(20)
     stalled_line = len(scenario.lines)
     scenario.strobes(OUTPUT_HELD)
     scenario.idle(80)
     scenario.read(OVERFLOW, 0, 0xFF)
     scenario.strobe_at(20, True)
-    scenario.mark_optional(stalled_line, 0x04)
-    scenario.mark_optional(len(scenario.lines) - 1, 0xFF)
+    scenario.mark_optional(stalled_line, 0xFF)
     scenario.idle(RESET_AT_WRITE)
     scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
     scenario.idle(40)
@@ -518,13 +522,23 @@ def run_reset_sample(taps):
     scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
     scenario.idle(150)
     scenario.out_sync()
-    scenario.out_ready(0x04, 1)
+    scenario.out_ready(0xFF, 1)
     scenario.read(OVERFLOW, 0, 0xFF)
     scenario.strobes(20)
     scenario.drain()
     scenario.check_flags(overflow=0)
     scenario.finish()
     return scenario
+
+
+# Core reset pulses that find the last record of a period in stage 6 and in stage 1 of the lanes' tag
+# pipeline: the clk_core cycles from an smp_clk edge to the strobe, the cycle of the first reset edge
+# (counted as for RESET_AT_WRITE) and the cycles that the pulse is held. The first pulse spans no
+# smp_clk edge and the second one edge, so that a lane's clock gate is open for 9 to 14 cycles while its
+# output FIFO is held and then closes with that record still inside. The second pulse is held for 6
+# cycles because the path engine's check address_follows_record fails on a shorter pulse within 8 cycles
+# of a record.
+TAG_PULSES = ((2, 31, 1), (2, 26, 6))
 
 
 def run_reset_core(taps):
@@ -578,6 +592,31 @@ def run_reset_core(taps):
     scenario.strobes(100)
     scenario.drain()
     scenario.check_flags(overflow=0)
+
+    # short pulses with a last record in the lanes, which must not come out after the reset
+    base = 11000
+    for lead, reset_edge, held in TAG_PULSES:
+        scenario.feed_limit_set(0xFF, 0)
+        scenario.idle(40)
+        scenario.smp_edge()
+        scenario.idle(lead)
+        scenario.strobes(1, interval=20, accepted=0)
+        scenario.idle(reset_edge)
+        scenario.op(OP_RESET, a=RESET_CORE, b=1)
+        scenario.idle(held)
+        scenario.op(OP_RESET, a=RESET_CORE, b=0)
+        scenario.model.forget_page(scenario.model.active_page)
+        scenario.model.core_reset()
+        scenario.idle(60)
+        scenario.feed_set(0xFF, base)
+        scenario.feed_limit_set(0xFF, FEED_OPEN)
+        scenario.poll(STATUS, 0x0, 0x4)
+        scenario.write_page(short_paths(generator, longest=20.0))
+        scenario.commit()
+        scenario.strobes(20)
+        scenario.drain()
+        scenario.check_flags(underrun=0, overflow=0)
+        base += 1000
     scenario.finish()
     return scenario
 
@@ -867,6 +906,12 @@ def run_capture(taps):
     return scenario
 
 
+# Cycles from the first strobe to a sample reset pulse of one cycle. The pop of that strobe then reaches
+# the input buffers after the pulse has ended and before their core sides follow into reset, when only
+# their held state keeps it at zero.
+PULSE_BEFORE_POP = 10
+
+
 def run_align(taps):
     generator = random.Random(19)
     scenario = Scenario("align", taps)
@@ -927,6 +972,28 @@ def run_align(taps):
         scenario.read(UNDERRUN, 0x00, 0xFF)
         scenario.unknown_outputs = 0
         scenario.model.underrun = 0
+
+    # sample reset pulse of one clk_core cycle just before a pop
+    # Every input buffer is held from the pulse until its sample side has been reset, so the pop
+    # writes zero on every carrier, and the carriers are compared from the restart on.
+    scenario.unknown_outputs = 0xFF
+    scenario.optional = 0xFF
+    scenario.smp_edge()
+    scenario.strobes(3, background=True)
+    scenario.idle(PULSE_BEFORE_POP)
+    scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
+    scenario.idle(1)
+    scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
+    scenario.join(in_traffic=True)
+    scenario.idle(150)
+    scenario.out_sync()
+    scenario.optional = 0
+    first = len(scenario.lines)
+    scenario.strobes(30)
+    scenario.drain()
+    scenario.same_check(0xFE, first, len(scenario.lines))
+    scenario.read(UNDERRUN, 0x00, 0xFF)
+    scenario.unknown_outputs = 0
     scenario.finish()
     return scenario
 

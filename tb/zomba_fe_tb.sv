@@ -29,6 +29,7 @@ module zomba_fe_tb;
   localparam logic [7:0] OP_SAME_CHECK  = 8'h17;
   localparam logic [7:0] OP_RESET_EDGE  = 8'h18;
   localparam logic [7:0] OP_SWEEP_READ  = 8'h19;
+  localparam logic [7:0] OP_SMP_EDGE    = 8'h1A;
 
   localparam int OPS_MAX = 2048;
   localparam int LINES_MAX = 1024;
@@ -288,14 +289,17 @@ module zomba_fe_tb;
   bit startup_done = 1'b0;
   int since_release = 100;
   int edges_in_reset = 0;
+  int since_assert = 100;
   logic [7:0] ready_seen = '0;
 
   // Ready and valid fall at the third smp_clk edge after an assertion, or the fourth when the first
   // flop resolves late, so they are checked from the fifth edge on. After a release they rise at the
-  // sixth edge at the earliest.
+  // sixth edge at the earliest. A pulse seen at fewer edges is checked from the same fifth edge.
   always @(posedge smp_clk) begin
     if (startup_done) begin
       if (!rst_core_n || !rst_smp_n) begin
+        if (edges_in_reset == 0)
+          since_assert = 0;
         since_release = 0;
         ready_seen = '0;
         if (edges_in_reset < 5)
@@ -303,6 +307,8 @@ module zomba_fe_tb;
       end else begin
         edges_in_reset = 0;
       end
+      if (since_assert < 100)
+        since_assert++;
       if (edges_in_reset >= 5) begin
         if (iq_in_ready !== 8'h00)
           fail($sformatf("input ready 0x%02h while a reset is asserted", iq_in_ready));
@@ -310,14 +316,15 @@ module zomba_fe_tb;
           fail($sformatf("output valid 0x%02h while a reset is asserted", iq_out_valid));
       end else if (edges_in_reset == 0 && since_release < 100) begin
         since_release++;
-        if (since_release <= 5) begin
+        if (since_release <= 5 && since_assert >= 5) begin
           checks++;
           if (iq_in_ready !== 8'h00)
             fail($sformatf("input ready 0x%02h in cycle %0d after a reset release", iq_in_ready, since_release));
           if (iq_out_valid !== 8'h00)
             fail($sformatf("output valid 0x%02h in cycle %0d after a reset release", iq_out_valid, since_release));
         end
-        ready_seen |= iq_in_ready;
+        if (since_assert >= 5)
+          ready_seen |= iq_in_ready;
         if (since_release == 12 && ready_seen !== 8'hFF)
           fail($sformatf("input ready 0x%02h not raised within 12 cycles of a reset release", ready_seen));
       end
@@ -974,6 +981,7 @@ module zomba_fe_tb;
         OP_SAME_CHECK: do_same_check(a, int'(c), int'(d));
         OP_RESET_EDGE: do_reset_edge(int'(a), int'(b));
         OP_SWEEP_READ: do_sweep_read(int'(a), int'(b), int'(c), longint'(d), longint'(e));
+        OP_SMP_EDGE: @(posedge smp_clk);
         default: begin
           fail($sformatf("unknown operation 0x%02h at %0d", code, pc));
           finish_run();
