@@ -548,7 +548,8 @@ module path_engine (
   no_read_of_written_entry: assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !(read_host && (write_delay || write_rate || write_phase) && (read_address == write_address)));
 
+  // A core reset anywhere in the window empties the pipeline, so it ends the attempt.
   address_follows_record: assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    $past(rst_core_n, ADDRESS_DELAY) |-> (hist_read == $past(rec_valid, ADDRESS_DELAY)));
+    1'b1 |-> ##ADDRESS_DELAY (hist_read == $past(rec_valid, ADDRESS_DELAY)));
 
 endmodule
