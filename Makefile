@@ -8,7 +8,7 @@ include tools/tools.mk
 .PHONY: FORCE help ci model-test check-cases bench-signoff handoff signoff lane-synth lane-floorplan lane-place lane-abstract lane-equivalence lane-early \
 	top-synth top-floorplan top-place top-early check-floorplan test-check-floorplan \
 	test-flow-checks lane-scan-shift test-scan-shift top-scan-shift test-top-scan-shift ci-flow clean-lane clean-top \
-	lane-cts lane-route lane-final lane-gds lane-views top-cts top-route top-eco top-trim top-final top-gds top-views
+	lane-cts lane-route lane-final lane-gds lane-views top-cts top-route top-eco top-trim top-final top-gds top-views top-picture
 
 help:
 	@echo "targets: lane-synth lane-floorplan lane-place lane-abstract lane-equivalence"
@@ -356,6 +356,12 @@ top-route: $(TOP)/route/zomba_fe.odb
 top-final: $(TOP)/final/zomba_fe.odb
 top-gds: $(TOP)/final/zomba_fe.gds
 top-views: $(TOP)/views/zomba_fe.lef
+
+# PICTURE
+# The README's picture of the routed top, drawn from the final DEF and committed with it.
+top-picture: $(TOP)/final/zomba_fe.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(TOP)/final/zomba_fe.def \
+		-rd lefs="$(TOP_LEFS)" -rd out=$(ROOT)/doc/images/zomba_fe_routed.png -rd width=900
 
 # HAND-OFF
 # Every view that chip integration takes, for both levels, in one folder.

@@ -673,15 +673,17 @@ straps, above the lanes' own grids.
 As built
 ~~~~~~~~
 
-The first synthesis replaced the planned sizes (runs/01 and runs/02):
+The first synthesis replaced the planned sizes (runs/01 and runs/02), and the
+outline was fixed at RTL freeze:
 
-* Lane: 25,046 cells and 3,660 um2 at ``TAPS`` = 4; with the scan flops and
-  taps it needs 62.2 by 109.1 um of core at 58%, a die of 64.4 by 111.2 um
-  (1.73 to 1).
-* Top: eight lanes 11.99 um apart make a die of 625.1 by 239.5 um (2.61 to
-  1). The lanes are 9 um taller than planned, so the history band and the
-  north strip sit higher, and the die is wider by the lanes' extra 6.4 um
-  each.
+* Lane: 26,918 cells and 3,805 um2 from synthesis at ``TAPS`` = 4. The
+  outline is fixed at 65.556 by 113.04 um (7,410 um2, 1.72 to 1), which the
+  routed lane fills to 58% of its core. The lane floorplan takes it as its
+  die and does not size it from the cell area.
+* Top: the lanes are stepped by 77.328 um, a whole number of sites
+  (0.054 um) and of M5 tracks (0.048 um), so that the macro placer moves
+  every lane alike onto the tracks and all seven channels are 11.772 um.
+  The die is 632.988 by 241.380 um (152,791 um2, 2.62 to 1).
 * The top grid's M7 straps are at a 5.4 um pitch, twice as dense as first
   built, to keep the static drop at the register files within the top's
   2.0%.
@@ -805,7 +807,21 @@ so these figures are estimates.
 The macro branch taps the register tree upstream and is built after the
 register tree. The delay comes in steps of real cells, so the built offset is
 measured against plan at SS and FF (section 'Building Skew from Real Clock
-Cells').
+Cells'). Three steps build it:
+
+* Placement sees the schedule before there is a tree: the 38 macro clock
+  pins carry -80 ps of latency while clocks are ideal, and the clock tree
+  stage drops it.
+* The clock tree stage builds the branch with at most 40 um between its
+  cells, so that its delay, and the offset with it, is mostly cell delay
+  and scales between SS and FF as the table assumes, and aims it at -80 ps
+  with placement parasitics.
+* A trim stage on the routed top measures every pin flat at SS and FF with
+  extracted parasitics, resizes the cells ahead of the branch and adds a
+  delay cell ahead of a pin that is early at both corners, routes the
+  change and measures again. It aims at every pin within 10 ps of plan at
+  both corners, half the tolerance, to leave room for the difference
+  between the flat analysis and the top's own.
 
 Further offsets are added only where the trial placement shows a
 multi-register loop, or a fixed latency with a short stage beside a long
