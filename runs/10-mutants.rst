@@ -179,9 +179,11 @@ Open items:
   record, because it looked only at the reset 8 cycles back. The history
   read of a record cut by the reset is dropped, as it should be. The stage
   1 pulse was held 6 cycles to stay clear of it. The assertion was then
-  changed to end its attempt at a core reset anywhere in the window; it
-  still fails on a copy of the path engine that asserts the address one
-  cycle early (``test=workload`` in the simulator).
+  changed to need the core reset high at all eight edges of the window; it
+  still fails on a copy of the path engine that compares with the record
+  of seven cycles before (``test=workload`` in the simulator). A first form
+  with a delay sequence after the implication did not build in the
+  sign-off command's bench simulator.
 * Each new case depends on its phase to ``smp_clk``. Lane 14 and top 94 were
   caught at 5 of the 6 leads from 0 to 5 cycles, and top 104 and 106 with
   the pulse 6 to 14 cycles after the strobe (even values from 0 to 22

@@ -548,8 +548,12 @@ module path_engine (
   no_read_of_written_entry: assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !(read_host && (write_delay || write_rate || write_phase) && (read_address == write_address)));
 
-  // A core reset anywhere in the window empties the pipeline, so it ends the attempt.
+  // A core reset at any edge of the window empties the pipeline, so the check needs the reset
+  // high at all eight edges (ADDRESS_DELAY, written out because the simulators take no sequence
+  // after an implication).
   address_follows_record: assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    1'b1 |-> ##ADDRESS_DELAY (hist_read == $past(rec_valid, ADDRESS_DELAY)));
+    ($past(rst_core_n, 1) && $past(rst_core_n, 2) && $past(rst_core_n, 3) && $past(rst_core_n, 4) &&
+     $past(rst_core_n, 5) && $past(rst_core_n, 6) && $past(rst_core_n, 7) && $past(rst_core_n, 8))
+    |-> (hist_read == $past(rec_valid, ADDRESS_DELAY)));
 
 endmodule
