@@ -395,8 +395,9 @@ test-handoff-manifest:
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each, lane first, then the
 # project's own checks. Every step runs; the target fails if any of them failed. RECORD=1
-# rewrites runs/signoff.csv from the run; otherwise the run is compared with it.
-SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
+# rewrites runs/signoff.csv from the run; otherwise the run is compared with it. RELEASE=1
+# applies the release bars, under which no item may be open.
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
 signoff: handoff
 	@failed=""; \
