@@ -7,7 +7,10 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``01-first-synthesis.rst``, ``02-lane-placement.rst``,
 ``03-top-placement.rst``, ``04-mutants.rst``, ``05-lane-back-end.rst``,
 ``06-top-back-end.rst``, ``07-rtl-freeze.rst``, ``08-second-review.rst``,
-``09-signoff-excerpts.rst``.
+``09-signoff-excerpts.rst``, ``10-mutants.rst``, ``11-closure-layout.rst``,
+``12-clean-signoff.rst``. From runs/11 on, every layout step ran at 4
+threads and the sign-off command at 4 cores (the top's sign-off of runs/11
+at 6).
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +275,134 @@ DRC are blank until the run reaches the stage that measures them. Records:
      - 
      - 0
      - 4,916
+   * - 10
+     - 6383c45, 777c749
+     - both
+     - bench, mutants, coverage (sign-off command): mutants caught lane 28 of 30
+       and 15 of 20, top 28 of 30 and 17 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 11
+     - 2635f5e
+     - lane
+     - placement, before the schedule and setup repair
+     - +7.3
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - 11
+     - 2635f5e
+     - top
+     - placement, before the schedule and setup repair
+     - -18.3
+     - -29.2
+     - 
+     - 
+     - 
+     - 
+   * - 11
+     - c43f647
+     - lane
+     - placement
+     - +37.4
+     - 0
+     - 
+     - 
+     - 
+     - 4,049 (floorplan check)
+   * - 11
+     - c43f647
+     - top
+     - placement
+     - +66.0
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - 11
+     - c43f647
+     - lane
+     - detailed route, final
+     - +5.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,110
+   * - 11
+     - c43f647
+     - top
+     - clock tree
+     - +33.1
+     - 0
+     - +10.3
+     - 
+     - 
+     - 
+   * - 11
+     - c43f647
+     - top
+     - global route
+     - +5.9
+     - 0
+     - +10.5
+     - 0
+     - 
+     - 
+   * - 11
+     - c43f647
+     - top
+     - detailed route, ECO, trim, final
+     - +19.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,906
+   * - 11
+     - c43f647 (bench of 6383c45)
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,110
+   * - 11
+     - c43f647 (bench of 6383c45)
+     - top
+     - sign-off, FAIL on the record check only
+     - +27.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,906
+   * - 12
+     - 464a012, clean checkout
+     - lane
+     - make signoff, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,110
+   * - 12
+     - 464a012, clean checkout
+     - top
+     - make signoff, SIGNOFF PASS, own checks pass
+     - +27.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,906
