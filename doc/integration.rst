@@ -1,59 +1,190 @@
 Integration notes
 =================
 
-Zomba-FE (``zomba_fe``) is one fading engine of the emulator chip, a hard
-block in ASAP7 planned at about 560 by 224 um. The sample router abuts its south
-edge, which carries the sixteen streams and the timebase strobe. The bus,
-the clocks, the resets and the test ports are on the north edge. The block
-contains eight copies of the hardened lane (``zomba_lane``), 32 history
-SRAMs and 3 path-state register files. These notes give what the chip team
-needs to place, connect, time and test it. The ports and registers are
-specified in the interface document (``interface.rst``).
+Zomba-FE (``zomba_fe``) is the fading engine of one MIMO link, a hard block in
+ASAP7 that the emulator chip places sixteen times. Each copy is the same
+layout with separate ports, and nothing in the block relates one copy to
+another. The sample router abuts the south edge, which carries the eight
+input and eight output streams and the timebase strobe. The bus, the clocks, the resets and the test
+ports are on the north edge. The block contains eight copies of the hardened
+lane (``zomba_lane``), 32 history SRAMs and 3 path-state register files.
+
+These notes give what the chip team needs to place, supply, clock, time and
+test the block. Every figure of the built layout in them comes from the
+``make signoff`` run on a clean checkout of commit 464a012 (runs/12). The ports and registers are specified in the interface
+document, and the arithmetic and the timing inside a sample period in the
+specification.
 
 Views
 -----
 
-The Makefile builds every view from the routed databases of the lane and the
-top.
+``make handoff`` gathers the views of both levels from the final stage of one
+build into one folder, with a manifest that gives the size, SHA-256 and
+commit of each file. The lane's views are needed only to time or check the
+top level by level.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files for each level
      - Contents
    * - GDS
-     - ``zomba_fe`` with the lanes merged. The SRAMs and register files are
-       the kit's abstract memories, which have no drawn layout.
+     - ``<level>.gds``
+     - The top's holds the lanes merged. The SRAMs and register files are the
+       kit's abstract memories and have no drawn layout, so the chip's GDS
+       merge must supply them.
+   * - Routed database
+     - ``<level>.odb``
+     - The final stage's database, for the chip's own extraction and checks
    * - LEF
-     - abstract of ``zomba_fe``: outline, pins on the north and south edges,
-       obstructions on M1 to M7, supply straps on M7
+     - ``<level>.lef``
+     - Abstract with the outline, the signal pins, the supply straps, and
+       all routing layers of the level blocked over the whole die
    * - Liberty
-     - ``zomba_fe`` in mode func at the SS and FF corners, with the block's
-       clock insertion in its arcs
+     - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Mode func at SS, TT and FF, each written in a session of its own
+       corner, with the clock insertion of the block in its arcs
    * - Netlist
-     - Verilog after scan insertion, with the lanes as instances of
-       ``zomba_lane`` and its own netlist beside it
+     - ``<level>.v``
+     - Final Verilog after scan insertion. The top holds the lanes as
+       instances of ``zomba_lane``.
    * - SPEF
-     - one for each corner, for the top and for the lane
+     - ``<level>_slow.spef``, ``<level>_fast.spef``
+     - The extraction at the slow and fast corners
    * - SDC
-     - modes func and shift, by clock and interface
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - Modes func and shift as the sign-off command reads them
+   * - Skew schedule
+     - one for the block
+     - The built MACRO_EARLY offsets at SS and FF
+   * - Manifest
+     - one for the block
+     - Size and SHA-256 of each file, the commit, and whether the work tree
+       had changes
 
-The memories have one abstract timing model at every corner, so every figure
-that uses their timing is an estimate.
+The kit has one set of RC rules, so the slow and fast SPEF are the same
+extraction and the corners differ in their cell libraries alone. The TT
+Liberty is timed with that extraction too.
 
-Placement and power
--------------------
+The constraints source the port budget procedures of the sign-off command's
+installation (``/opt/signoff/sdc.tcl``). That file is not part of the
+hand-off, and the manifest records its SHA-256. A chip flow that reads the
+SDC must provide it or replace each ``at_mean_arrival`` call by the clock and
+reference pin that it returns.
 
-The block is placed in orientation R0 so that its south edge meets the
-router. It routes on M1 to M7, and the chip can route over it on M8 and
-above. Power comes in on the block's M7 straps, which run over the whole
-block and must be met by the chip grid's M8 straps across its full width.
+Outline and pins
+----------------
 
-The static drop is limited to 3% per rail inside the block, 1.0% in the
-lanes and 2.0% at the top, taken from ideal sources at the M8 straps. The
-drop of the chip grid above them adds to that. The analysis uses 2.0 mW for
-each history SRAM and 1.0 mW for each register file, 67 mW for the 35
-memories.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Routing layers
+   * - ``zomba_fe``
+     - 632.988 x 241.380 um
+     - 152,791 um2, at most 153,100 um2
+     - M1 to M7, blocked whole in the LEF
+   * - ``zomba_lane``
+     - 65.556 x 113.04 um, fixed
+     - 7,410.5 um2
+     - M1 to M6, blocked whole in the LEF
+
+The block is placed in orientation R0, so that its south edge meets the
+router. The chip routes over it on M8 and M9. Inside the block the eight
+lanes stand in one row, carrier 0 at the west, with each carrier's four
+history banks above its lane and the path engine with its register files at
+the middle of the north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Placement
+   * - south
+     - streams and ``timebase_strobe``
+     - 545
+     - M5, 0.024 x 0.384 um
+     - on the 48 nm M5 tracks, centred, at a pitch of 1.152 um
+   * - north
+     - clocks, resets, AHB-Lite and test
+     - 131
+     - M4 or M5
+     - by the pin placer, at least 0.192 um apart
+
+The south pitch is the die width less 4 um, divided by 545 and rounded down
+to whole tracks. The south pins run in this order, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Pins
+   * - 1 to 272
+     - input groups of carriers 0 to 7, 34 pins each: ``iq_in_valid[k]``,
+       ``iq_in_ready[k]``, then ``iq_in_data[32k]`` to ``iq_in_data[32k+31]``
+   * - 273
+     - ``timebase_strobe``
+   * - 274 to 545
+     - output groups of carriers 7 down to 0, 34 pins each:
+       ``iq_out_valid[k]``, ``iq_out_ready[k]``, then ``iq_out_data[32k]`` to
+       ``iq_out_data[32k+31]``
+
+The positions of the north pins are in the LEF view. Inside the top, each
+lane has its 34 output stream pins on its south edge and its other ports on
+its north edge, on M4 or M5 at least 0.096 um apart, with ``hist_data`` in
+bit order.
+
+Supply
+------
+
+The top's grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
+M7 straps over the whole die, lanes included. The M7 straps are 0.544 um wide
+and run north to south over the whole core, with one VDD and one VSS strap
+in every 5.4 um. They are the block's supply pins. Each lane's
+supply pins are its M6 straps at a 5.4 um pitch, which the top's M7 straps
+cross and join.
+
+The chip's grid must join the M7 straps with M8 straps that cross the whole
+width of the block, spread over its height, with vias where they cross.
+The drop figures below take the M7 straps as ideal sources, so any drop of
+the chip's grid at those straps adds to them.
+
+The static drop is limited to 3% per rail inside the block. The drops of the
+two levels add, so the 3% is shared as below, each level measured from its
+own supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Measured
+     - Fed from
+   * - ``zomba_fe``
+     - 2.0%
+     - 1.34%
+     - the M7 straps
+   * - ``zomba_lane``
+     - 1.0%
+     - 0.31%
+     - its M6 straps
+   * - block
+     - 3.0%
+     - 1.65%
+     -
+
+The two limits take the whole 3%, so by plan nothing of it is set aside for
+the chip's grid. As built, 1.35% of the 3% is unused, and that is the
+most that the chip's grid may drop at the M7 straps if the 3% is to hold for
+the block's cells. The analysis is static, at 311 mW in the sign-off
+workload. It counts 2.0 mW for each history SRAM and 1.0 mW for each register
+file (67 mW for the 35 memories), which are assumed figures.
 
 Clocks
 ------
@@ -63,91 +194,98 @@ Clocks
 
    * - Clock
      - Period
+     - Entry, north edge
+     - Uncertainty, setup and hold
      - Source
-     - Ports timed against it
    * - ``clk_core``
      - 0.8889 ns
+     - x = 322.332 um
+     - 27 ps, 8 ps
      - chip PLL
-     - ``timebase_strobe``, input delay 0.356 ns
    * - ``smp_clk``
-     - 4.0690 ns
-     - sample router
-     - every stream port, input and output delay 1.83 ns
+     - 4.0691 ns
+     - x = 320.220 um
+     - 120 ps, 8 ps
+     - the clock of the router's stream registers
    * - ``hclk``
      - 2.5 ns
+     - x = 322.716 um
+     - 75 ps, 8 ps
      - fabric
-     - every AHB-Lite port, input delay 1.38 ns, output delay 1.25 ns
    * - ``scan_clk``
      - 10 ns
-     - tester
-     - scan ports, in mode shift only
+     - x = 321.180 um
+     - 100 ps, 8 ps
+     - tester, mode shift only
 
-The three functional clocks are asynchronous to each other, and every
-crossing between them is synchronized inside the block. The chip need not
-relate them.
+The three functional clocks are asynchronous to each other. Every crossing
+between them is synchronized inside the block and bounded to one ``clk_core``
+period, so the chip need not relate them. Each clock passes an on-chip clock
+controller near its pin, which passes the functional clock unchanged while
+``scan_mode`` is 0.
 
-Port delays count from the mean arrival of the port's clock at the block's
-own registers. Every register on a port path is within 5% of the period of
-that mean (44 ps for ``clk_core``), and the Liberty view carries the
-insertion up to it. The insertion of ``clk_core`` inside the block is at most
-595 ps at any sink at SS with the 5% late derate, and 557 ps is planned.
+Insertion
+~~~~~~~~~
 
-``smp_clk`` must reach the block as the same clock, or the same phase, that
-clocks the router's stream registers, because the 1.83 ns budgets assume
-one clock at both ends. It enters on the north edge although the streams
-are on the south edge, so the chip's ``smp_clk`` tree must be balanced to
-both ports of the router and of the block.
+The port budgets count from the mean arrival of the port's clock at the top's
+own registers, not from the clock pin. The table gives that mean, measured
+from the clock pin in the sign-off run with the 5% derates, and the latest
+``clk_core`` sink across the hierarchy.
 
-Each functional clock passes an on-chip clock controller near its port. In
-functional operation ``scan_mode`` is 0 and the controllers pass the
-functional clocks unchanged.
+.. list-table::
+   :header-rows: 1
 
-Resets
-------
+   * - Clock
+     - Mean register arrival at SS
+     - Mean register arrival at FF
+     - Latest sink
+   * - ``clk_core``
+     - 452 ps
+     - 278 ps
+     - 496.5 ps at SS (at most 595 ps), 307.8 ps at FF
+   * - ``smp_clk``
+     - 451 ps
+     - 273 ps
+     -
+   * - ``hclk``
+     - 470 ps
+     - 266 ps
+     -
+   * - ``scan_clk``, mode shift
+     - 565 ps
+     - 319 ps
+     -
 
-* ``rst_core_n`` and ``rst_smp_n`` are active low and can be asserted at any
-  time without regard to a clock. Their release is synchronized inside the
-  block, so it can be asynchronous too.
-* Each must be held low for at least four ``smp_clk`` cycles (16.3 ns) with
-  every functional clock running, because the registers behind the
-  synchronizers reset synchronously.
-* ``hresetn`` is the fabric's AHB-Lite reset, synchronous to ``hclk``, and
-  must be low for at least one ``hclk`` edge.
-* No order is needed between the three. Each alone has a defined effect,
-  given in the interface document.
+Every register on a port path lies within 5% of the period of that mean
+(44 ps for ``clk_core``, 203 ps for ``smp_clk``, 125 ps for ``hclk``), and the
+block was closed with that spread. As built, the farthest is 19.2 ps
+from its mean.
 
-The path table is not reset, so its contents are unknown after power-up.
-After the first resets the host writes the inactive page, ENABLE and the
-offsets, then commits. Until then every carrier is disabled and no output is
-written, but the unknown delays can set CLAMP bits, so the host clears CLAMP
-after the first commit.
+The chip's tree should clock the registers that talk to the block at the
+block's mean arrival. Skew from that point comes out of the chip's side of
+each budget:
 
-Scan
-----
+* A chip register clocked later than the mean by s loses s of its input
+  budget, and needs s more of minimum delay on the paths from the block's
+  outputs, because the minimum budgets are 0.
+* A chip register clocked earlier than the mean by s loses s of its output
+  budget, and needs s more of minimum delay on its paths into the block.
 
-The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``.
-Chains 2k and 2k+1 run through lane k, and chains 16 and 17 hold the top's
-own flip-flops. A chain stays on one clock tree or has a lockup latch where
-it changes tree. The chain lengths are given with the scan netlist.
+The skew that the chip's tree may add at the ports is therefore bounded by
+the chip's own paths within these budgets, not by the block.
 
-* Shift: ``scan_mode`` and ``scan_en`` at 1, ``scan_clk`` at up to
-  100 MHz. The clock controllers give ``scan_clk`` to every functional tree,
-  the lanes included, and the clock gates are open.
-* Capture: ``scan_en`` falls with ``scan_mode`` at 1, and each controller
-  gives exactly two pulses of its functional clock. The tester supplies the
-  functional clocks at their own periods.
-* ``scan_mode`` is static during test.
-* The reset synchronizers, the clock controllers and the first stages of
-  the synchronizers are not scanned. The block is reset once before test,
-  and the three resets are held high during shift and capture.
-* The memories are not in the chains.
+``smp_clk`` must reach the block as the same clock that clocks the router's
+stream registers, because the 1.83 ns budgets assume one clock at both ends.
+It enters on the north edge while the streams leave on the south edge, so the
+chip's ``smp_clk`` tree must be balanced between the block's pin and the
+router's registers as above.
 
-Macro clock schedule
---------------------
+MACRO_EARLY
+~~~~~~~~~~~
 
-The ``clk_core`` clocks of the 38 memory clock pins (32 bank clocks and the
-``rclk`` and ``wclk`` of the three register files) are built early on
-purpose. This keeps hold at the memory inputs without hold buffers.
+The ``clk_core`` clocks of the 38 memory clock pins (the 32 bank clocks and
+the ``rclk`` and ``wclk`` of the three register files) are built early on
+purpose, so that hold at the memory inputs is met without hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -155,35 +293,324 @@ purpose. This keeps hold at the memory inputs without hold buffers.
    * - Offset
      - Sinks
      - Planned at SS
-     - Expected at FF
+     - Planned at FF
+     - Built at SS
+     - Built at FF
    * - MACRO_EARLY
      - the 38 memory clock pins
      - -80 ps
      - about -42 ps
+     - -77.8 to -71.2 ps
+     - -48.0 to -40.3 ps
 
-The offset is relative to the registers that exchange data with the
-memories, and it is built within 20 ps of plan at SS. Its derivation is in
-the specification, section 'Clock tree and skew schedule'. The built figures
-come from the offsets script after each layout. The block must be timed with
-its own propagated clocks, from its SPEF or its Liberty view, and its clock
-tree must not be rebuilt or rebalanced at the chip level, because either
-would remove the schedule.
+The offset is the latency of a memory clock pin less the mean latency of the
+registers that exchange data with it, and it must be built within 20 ps of
+plan. Its derivation is in the specification, section 'Clock tree and skew
+schedule', and the offset of each pin is in the skew schedule.
+
+For the chip this has three consequences:
+
+* The block must be timed with its propagated clocks, from its netlist
+  and SPEF or from its Liberty views. Its tree must not be rebuilt or
+  rebalanced at the chip level, and no ideal clock or latency may be set on
+  its inner pins, because any of these would remove the schedule.
+* The memory clock pins are not part of the register mean, so the schedule
+  does not move the reference of the port budgets.
+* The offset was sized with the 5% early derate on its unshared branch. Hold
+  at the memory inputs is about +10 ps at FF as planned, so a chip analysis
+  with larger derates on the block's clock cells will show misses there that
+  the block's closure does not have.
+
+Port budgets
+------------
+
+The block was closed to the budgets below, each against the mean register
+arrival of its clock, with minimum budgets of 0. The inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and the outputs loaded with 5 fF, the transition limit
+is 320 ps at all pins, and the derates are 5% early and late on cells and
+nets.
+
+.. list-table:: Mode func
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - ``iq_in_valid[7:0]``, ``iq_in_data[255:0]``, ``iq_out_ready[7:0]``
+     - ``smp_clk``
+     - 1,830 ps
+     -
+   * - ``iq_in_ready[7:0]``, ``iq_out_valid[7:0]``, ``iq_out_data[255:0]``
+     - ``smp_clk``
+     -
+     - 1,830 ps
+   * - ``timebase_strobe``
+     - ``clk_core``
+     - 356 ps
+     -
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``hresetn``
+     - ``hclk``
+     - 1,380 ps
+     -
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - ``hclk``
+     -
+     - 1,250 ps
+   * - ``scan_out[17:0]``
+     - ``clk_core``
+     -
+     - 89 ps
+   * - ``rst_core_n``, ``rst_smp_n``
+     - none
+     - at most 888 ps to the reset synchronizers, no hold
+     -
+   * - ``scan_mode``, ``scan_en``, ``scan_in[17:0]``, ``scan_clk``
+     -
+     - held at 0
+     -
+
+The output budget of ``scan_out`` outside shift only keeps the last flop of
+each chain timed. The chip need not meet it.
+
+.. list-table:: Mode shift
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - ``scan_in[17:0]``, ``scan_en``
+     - ``scan_clk``
+     - 4,000 ps
+     -
+   * - ``scan_out[17:0]``
+     - ``scan_clk``
+     -
+     - 4,000 ps
+   * - the functional inputs, held still
+     - ``scan_clk``
+     - 4,000 ps
+     -
+   * - the functional outputs
+     - ``scan_clk``
+     -
+     - 4,000 ps
+   * - ``rst_core_n``, ``rst_smp_n``
+     - none
+     - at most 888 ps, no hold
+     -
+   * - ``scan_mode``
+     -
+     - held at 1
+     -
+
+The tester launches scan data 4 ns after the ``scan_clk`` edge and samples
+``scan_out`` 4 ns before the next one, which leaves the block 6 ns of the
+10 ns period. The 4 ns are the tester's alone, so the chip's wiring between
+its test pins and the block comes out of the block's setup slack in shift,
+which is 244 ps at SS.
+
+Inside the block, the lanes were closed to budgets that the top's layout
+meets. They matter only to a chip flow that times the top level by level
+with the lane's views.
+
+.. list-table:: Lane, mode func
+   :header-rows: 1
+
+   * - Lane ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - ``rec_*``, ``hist_data``, ``cfg_*``, ``rst_core_n``,
+       ``rst_fifo_core_n``
+     - ``clk_core``
+     - 356 ps
+     -
+   * - ``stat_overflow``, ``stat_clamp``
+     - ``clk_core``
+     -
+     - 533 ps
+   * - ``rst_smp_n``, ``rst_fifo_smp_n``
+     - ``smp_clk``
+     - 1,628 ps
+     -
+   * - ``iq_out_valid``, ``iq_out_ready``, ``iq_out_data``
+     - ``smp_clk``
+     - 2,035 ps
+     - 2,035 ps
+
+The lane's stream budget is the top's 1,830 ps plus 205 ps for the south
+strip's wiring. In mode shift the lane ports have 5,000 ps, the tester's
+4 ns and 1 ns for the top's wiring, except the sample-side resets, which are
+held high.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kind
+     - Effect
+   * - ``rst_core_n``
+     - active low, asserted asynchronously, released through two-flop
+       synchronizers
+     - core domain and the lanes, both sides of each FIFO
+   * - ``rst_smp_n``
+     - as ``rst_core_n``
+     - both sides of each FIFO, while the core keeps running
+   * - ``hresetn``
+     - active low, synchronous to ``hclk``
+     - AHB slave, staged registers and commit request
+
+No order is needed between the three. Each can be asserted alone at any time
+and has the effect given in the interface document, section 'Resets'. The
+functional clocks must run while a reset is asserted, because the registers
+behind the synchronizers reset synchronously.
+
+At power-up we ask the chip to assert all three together with all clocks
+running, hold them for at least 12 ``smp_clk`` cycles (48.8 ns), then release
+them. This is the sequence of the four-state reset run, which finds no
+unknown control output after it.
+
+The path table is not reset, so its contents are unknown after power-up.
+After the first resets the host writes the inactive page, ENABLE and the
+offsets, then commits. Until then every carrier is disabled and no output is
+written, but the unknown delays can set CLAMP bits, so the host clears CLAMP
+after the first commit.
+
+Test
+----
+
+The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``.
+Each chain holds its flip-flops of other clocks first and ends on
+``clk_core``. Where a chain passes from one clock tree to the next it has a
+lockup latch, open while the launching clock is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Length
+     - Clocks, scan in to scan out
+     - Lockup latches
+   * - 2k, k = 0 to 7
+     - lane k, its chain 0
+     - 1,829
+     - ``clk_core``
+     - none
+   * - 2k + 1, k = 0 to 7
+     - lane k, its chain 1
+     - 1,828
+     - ``smp_clk``, then ``clk_core``
+     - 1
+   * - 16
+     - top
+     - 2,843
+     - ``smp_clk``, then ``clk_core``
+     - 1
+   * - 17
+     - top
+     - 2,843
+     - ``hclk``, then ``clk_core``
+     - 1
+
+Each scan flip-flop holds the complement of its scan input, so a chain's
+output is its input delayed by its length and inverted where the length is
+odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Functional
+     - Shift
+     - Capture
+   * - ``scan_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``scan_clk``
+     - stopped low
+     - up to 100 MHz
+     - not used
+   * - ``scan_in[17:0]``
+     - 0
+     - chain data
+     - any
+   * - ``clk_core``, ``smp_clk``, ``hclk``
+     - running
+     - running, or stopped for part of the shift
+     - running at their own periods
+   * - ``rst_core_n``, ``rst_smp_n``, ``hresetn``
+     - as needed
+     - high
+     - high
+
+* In shift the clock controllers give ``scan_clk`` to every functional tree,
+  the lanes included, and the clock gates are open.
+* In capture, once ``scan_en`` has fallen, each controller gives two pulses of
+  its own functional clock, which it counts on that clock. Each functional
+  clock must therefore give at least three edges while ``scan_en`` is high,
+  so that its controller is ready for the next capture.
+* ``scan_mode`` is static during test. The block is reset once before test.
+* The reset synchronizers, the clock controllers and the first stages of the
+  synchronizers are not scanned, and the memories are not in the chains.
+
+Path latency
+------------
+
+Inside a sample period each step has a fixed offset from the accepted
+strobe. The history read of a path reaches the path sum in 10 ``clk_core``
+cycles, counted from the history read-address register to the path-sum
+register, and at most 12 are allowed. The emulator's minimum-delay
+calibration relies on this count, so a change that moves it must keep it
+within 12 and be stated with the next release of the block. The steps are
+listed in the specification, section 'Timing of a period'.
+
+Two checks in the RTL fix the count in every bench run under the simulator
+with the RTL's assertions on. In the path engine, ``address_follows_record``
+holds the history read-address register 8 cycles after the record register.
+In each lane, the path sum must load 17 cycles after the lane takes the
+record from its ports, which is 18 cycles after the record register and 10
+after the read address. The sign-off proves the routed netlists equivalent
+to the RTL, so the count holds in the delivered netlists.
+
+The delay from stream to stream is elastic, because a sample waits in its
+input FIFO for its strobe and its output waits in the output FIFO until the
+router takes it. Only the count inside the period is fixed.
+
+Memory models
+-------------
+
+The history banks and the path-state register files are timed with the kit's
+typical view alone, at all corners, with a 10% derate early and late in
+place of the 5% of the other cells. The figures through them are therefore
+estimates: the setup and hold of the paths into and out of the memories, the
+MACRO_EARLY margins, and the memory power in the drop analysis. The chip team
+should time the block again with the memories' real views at each corner
+once they exist.
 
 Sample router
 -------------
 
-The top expects the following of the sample router.
+The block expects the following of the sample router.
 
-* It abuts the south edge with the pins in this order, west to east: the
-  input group of carrier 0 (valid, ready, data) to carrier 7, then
-  ``timebase_strobe``, then the output groups of carrier 7 down to
-  carrier 0.
+* It abuts the south edge with the pins in the order given above.
 * It keeps ``iq_in_valid`` and the data unchanged until the sample is taken.
 * It delivers one sample per carrier per strobe on average, each at least
   four ``clk_core`` cycles before the strobe that should pop it, and at most
-  eight ahead, which is the depth of each input FIFO. A sample missing at
-  its strobe is replaced by zero and flagged in UNDERRUN, and the carrier's
-  later samples move one strobe later.
+  eight ahead, which is the depth of each input FIFO. It must feed all eight
+  input streams, because the start waits for every input FIFO to hold two
+  samples.
 * It takes output samples at least as fast as they are written, one per
   period for each enabled carrier. An output FIFO holds eight, and a sample
   that finds it full is dropped and flagged in OVERFLOW.
@@ -196,14 +623,14 @@ The top expects the following of the sample router.
 Fabric
 ------
 
-The top expects the following of the fabric.
+The block expects the following of the fabric.
 
 * An AHB-Lite master on ``hclk`` at 400 MHz, with the ``hready`` of its
   slave multiplexer on ``hready``.
 * Single 32-bit word transfers. The block has no ``hburst``, ``hprot`` or
   ``hmastlock`` ports, and treats a SEQ transfer as a single one.
 * Up to 16 wait states on an access to a core resource, and the two-cycle
-  ERROR response. The block never waits on a domain that is held in reset,
+  ERROR response. The block does not wait on a domain that is held in reset,
   so the fabric needs no time-out for it.
-* Host software that follows the commit procedure of the interface
-  document, and rewrites the staged values after each ``hresetn``.
+* Host software that follows the commit procedure of the interface document,
+  and rewrites the staged values after each ``hresetn``.

@@ -927,8 +927,10 @@ Inside a period every step has a fixed offset from the accepted strobe, as
 given in 'Timing of a period'. The emulator's minimum-delay calibration
 assumes that the history read of a path reaches the path sum within 12 core
 cycles. The count from the read-address register to the path-sum register is
-given in 'Timing of a period', and the ``record_latency`` assertion checks it
-in every simulation. A change to the pipeline that moves the count must keep
+given in 'Timing of a period'. Two assertions check it in every simulation:
+``address_follows_record`` in the path engine (the read address follows its
+record by 8 cycles) and the lane's check that the path sum loads 17 cycles
+after the record it belongs to. A change to the pipeline that moves the count must keep
 it within 12 and update that section.
 
 Verification
@@ -949,8 +951,9 @@ Verification works from this specification and its reference model.
   The workload run keeps traffic on every carrier, prints the sustained
   output rate of the slowest carrier over a whole number of strobe patterns
   as ``FIGURE msps`` (61.44 at least), and gives the activity for power.
-* Two assertions in the RTL hold in every simulation: ``bank_conflict`` (no
-  bank sees a write and a read in one cycle) and ``record_latency``. Others
+* Two assertions in the RTL hold in every simulation: ``single_port_bank``
+  in the history (no bank sees a write and a read in one cycle) and
+  ``address_follows_record`` in the path engine. Others
   check that stream ready and valid are high only while the FIFO behind them
   runs, that no carrier flags an underrun before the start, and that no host
   read reaches a register-file entry in the cycle in which it is written.
