@@ -8,7 +8,7 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``03-top-placement.rst``, ``04-mutants.rst``, ``05-lane-back-end.rst``,
 ``06-top-back-end.rst``, ``07-rtl-freeze.rst``, ``08-second-review.rst``,
 ``09-signoff-excerpts.rst``, ``10-mutants.rst``, ``11-closure-layout.rst``,
-``12-clean-signoff.rst``. From runs/11 on, every layout step ran at 4
+``12-clean-signoff.rst``, ``13-release.rst``. From runs/11 on, every layout step ran at 4
 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -387,6 +387,16 @@ at 6).
      - 0
      - 4,906
    * - 12
+     - df8dae6, CI on a clean clone
+     - both
+     - CI: the sign-off bench does not build (the assertion of 292027c has a delay sequence after an implication); fixed in 657940d
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 12
      - 464a012, clean checkout
      - lane
      - make signoff, SIGNOFF PASS
@@ -400,6 +410,26 @@ at 6).
      - 464a012, clean checkout
      - top
      - make signoff, SIGNOFF PASS, own checks pass
+     - +27.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,906
+   * - 13
+     - 717fc40 (v1.0), clean checkout
+     - lane
+     - make signoff RELEASE=1, SIGNOFF PASS, record compared
+     - +12.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,110
+   * - 13
+     - 717fc40 (v1.0), clean checkout
+     - top
+     - make signoff RELEASE=1, SIGNOFF PASS, record compared, own checks pass
      - +27.0
      - 0
      - +9.6
