@@ -1,6 +1,6 @@
 # CLOCKS
 create_clock -name clk_core -period 888.9 [get_ports clk_core]
-create_clock -name smp_clk -period 4069.1 [get_ports smp_clk]
+create_clock -name smp_clk -period 4069.0 [get_ports smp_clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -setup 120 [get_clocks smp_clk]

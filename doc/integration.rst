@@ -203,7 +203,7 @@ Clocks
      - 27 ps, 8 ps
      - chip PLL
    * - ``smp_clk``
-     - 4.0691 ns
+     - 4.0690 ns
      - x = 320.220 um
      - 120 ps, 8 ps
      - the clock of the router's stream registers

@@ -41,7 +41,7 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = "smp_clk"
 modes = ["shift"]
-period_ns = 4.0691
+period_ns = 4.06901
 uncertainty_ns = [0.008, 0.120]
 
 [[timing.clock]]
