@@ -59,6 +59,7 @@
       "rtl/top/history.sv",
       "rtl/top/host_bridge.sv",
       "rtl/top/input_buffer.sv",
+      "rtl/top/metal_revision.sv",
       "rtl/top/path_engine.sv",
       "rtl/top/regfile_wrapper.sv",
       "rtl/top/strobe_in.sv",

@@ -217,11 +217,18 @@ names the reset that sets the field.
      - Contents
    * - 0x000
      - ID
-     - 31:0
+     - 31:8
      - R
-     - 0x5A4F_0100
+     - 0x5A4F_11
      -
-     - design and version
+     - device code 0x5A4F and base-layer release 1.1
+   * - 0x000
+     - ID
+     - 7:0
+     - R
+     - 0x00
+     -
+     - metal revision, 0 in release 1.1; a metal-only change sets it
    * - 0x004
      - CTRL
      - 0

@@ -56,7 +56,7 @@ SATURATE = 0x014
 CLAMP = 0x018
 OVERRUN = 0x01C
 ENABLE = 0x020
-ID_VALUE = 0x5A4F0100
+ID_VALUE = 0x5A4F1100
 
 FEED_OPEN = 0xFFFFFFFF
 SAMPLE_RATE = 61.44e6
@@ -835,7 +835,7 @@ def run_host(taps):
     scenario.read(0x024, error=True, nowait=True)
     scenario.read(ID, ID_VALUE, nowait=True)
     scenario.write(0x100, 0xDEAD, error=True, nowait=True)
-    scenario.read(ID, 0x5A4F0100, 0xFFFF, size=1, error=True, nowait=True)
+    scenario.read(ID, ID_VALUE, 0xFFFF, size=1, error=True, nowait=True)
     scenario.read(0x002, error=True, nowait=True)
     scenario.write(path_address(0x400, 2, 0, 0), 0x1234, error=True, nowait=True)
     scenario.write(path_address(0x400, 2, 0, 1), 0x1, error=True, nowait=True)

@@ -33,3 +33,27 @@ The last RTL changes before the freeze, each with its cause:
 Mutants at the freeze, from the whole sign-off runs of runs/06: lane 28 of 30
 and 16 of 20 in control, top 27 of 30 and 18 of 20; every survivor is listed with its
 reason in runs/04.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.0
+     - the fixes of the second review (runs/08)
+     - review
+   * - 1.1
+     - the ID register's low byte becomes the metal revision field, each
+       bit driven by a tie cell of its own (``metal_revision``), and bits
+       15:8 carry the base-layer release 1.1 (0x5A4F_1100)
+     - metal-only readiness: a later metal-only change on the 1.1 base
+       layers must be able to show itself in the ID register by rewiring
+       one of these ties through a spare inverter
+
+The 1.1 change is the only RTL change of that release. The bench reads the
+new ID value in every run that reads the ID, and the case files were
+generated again from the model.

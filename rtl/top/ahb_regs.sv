@@ -32,7 +32,7 @@ module ahb_regs (
   output logic [8*34-1:0] staged_freq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5A4F_0100;
+  localparam logic [23:0] ID_BASE = 24'h5A4F_11;   // device code and base-layer release 1.1
 
   typedef enum logic [2:0] {
     IDLE,
@@ -58,6 +58,7 @@ module ahb_regs (
   logic [31:0] table_low;      // word 0 of a table write
   logic [13:0] table_high;     // word 1 of the last table read
 
+  logic [7:0]  metal_rev;      // metal revision, from tie cells
   logic        word_access;
   logic        is_id;
   logic        is_ctrl;
@@ -181,6 +182,13 @@ module ahb_regs (
   assign bridge_addr  = addr;
   assign bridge_wdata = is_table ? {hwdata[13:0], table_low} : {14'd0, hwdata};
 
+  // METAL REVISION
+  metal_revision #(
+    .VALUE (8'h00)
+  ) u_metal_revision (
+    .revision (metal_rev)
+  );
+
   // READ DATA
   assign freq_carrier = addr[5:3];
   assign freq_value   = staged_freq[34*freq_carrier +: 34];
@@ -188,7 +196,7 @@ module ahb_regs (
   always_comb begin
     local_rdata = '0;
     if (is_id) begin
-      local_rdata = ID_VALUE;
+      local_rdata = {ID_BASE, metal_rev};
     end
     if (is_ctrl) begin
       local_rdata = {31'd0, busy};
