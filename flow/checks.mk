@@ -113,7 +113,8 @@ endef
 check-capture:
 	@$(call capture_pulses,rtl/top/clock_controller.sv,$(CHECKS)/capture)
 
-own-checks: check-hold-area check-slvt-share check-clocks check-flat-timing check-reset-unknowns check-capture
+own-checks: check-hold-area check-slvt-share check-clocks check-flat-timing check-served-paths check-reset-unknowns \
+	check-capture
 
 # BAD INPUTS
 # Each own check must fail on its case in tests/cases.
@@ -153,7 +154,7 @@ test-check-capture:
 		$(CHECKS)/tests/capture.log,check_capture,^CAPTURE FAIL)
 
 test-own-checks: test-check-hold-area test-check-slvt-share test-check-clocks test-check-flat-timing \
-	test-check-reset-unknowns test-check-capture
+	test-check-reset-unknowns test-check-capture test-skew-schedule-doc
 
 # SKEW SCHEDULE HAND-OFF
 # Regenerates the committed document from the clock check's table; SCHEDULE_RUN names the
@@ -162,6 +163,32 @@ SCHEDULE_RUN ?= the current build
 skew-schedule: check-clocks
 	python3 scripts/skew_schedule_doc.py --schedule $(CHECKS)/skew_schedule.csv --run "$(SCHEDULE_RUN)" \
 		--clocks $(CLOCK_RUN) --out doc/skew_schedule.rst
+
+# A flat session that can't time the served paths leaves served_paths.error in place of the
+# table and goes on, so that the clock checks still run. The paths are judged here instead.
+.PHONY: check-served-paths test-skew-schedule-doc
+check-served-paths: measure-clocks
+	python3 scripts/skew_schedule_doc.py --check-served --clocks $(CLOCK_RUN)
+
+# Each tests/cases/skew_* case breaks one input of the document, and the generator must stop
+# on it. $(1) case, $(2) arguments, $(3) expected message.
+skew_doc_case = $(call expect_failure,python3 scripts/skew_schedule_doc.py $(2),$(CHECKS)/tests/$(1).log,$(1),$(3))
+skew_schedule_case = $(call skew_doc_case,$(1),--schedule tests/cases/$(1).csv --run "bad input" \
+	--clocks tests/cases/skew_served_no_ff --out $(CHECKS)/tests/$(1).rst,$(2))
+skew_served_case = $(call skew_doc_case,$(1),--check-served --clocks tests/cases/$(1),$(2))
+
+test-skew-schedule-doc:
+	@mkdir -p $(CHECKS)/tests
+	@$(call skew_schedule_case,skew_schedule_empty,^FAIL: .*skew_schedule_empty.csv is empty)
+	@$(call skew_schedule_case,skew_schedule_missing_column,^FAIL: .*: header is not offset)
+	@$(call skew_schedule_case,skew_schedule_missing_group,^FAIL: .*: 0 pins of the register file write clocks)
+	@$(call skew_schedule_case,skew_schedule_repeated_pin,^FAIL: .*/rclk listed twice at SS)
+	@$(call skew_schedule_case,skew_schedule_unknown_sink,^FAIL: .*: unknown macro clock sink)
+	@$(call skew_served_case,skew_served_empty,^FAIL: .*SS/served_paths.csv is empty)
+	@$(call skew_served_case,skew_served_malformed,^FAIL: .*line 3: 7 fields)
+	@$(call skew_served_case,skew_served_short,^FAIL: .*: 4 hold paths for fakeregfile_32x46/wclk)
+	@$(call skew_served_case,skew_served_error,^FAIL: no served paths at SS)
+	@$(call skew_served_case,skew_served_no_ff,^FAIL: missing .*/FF/served_paths.csv)
 
 # BENCH UNDER THE SIMULATOR
 # The sign-off command runs the bench without the concurrent assertions of the RTL, so every

@@ -5,6 +5,15 @@ import os
 import sys
 from collections import defaultdict
 
+SCHEDULE_COLUMNS = ["offset", "sink", "corner", "planned_ps", "built_ps", "error_ps", "launching_registers",
+                    "capturing_registers", "paths_served"]
+# Pin groups of the schedule table and their pins at each corner.
+PIN_GROUPS = [
+    ("history bank clocks (32 fakeram7_256x32 clk)", 32),
+    ("register file read clocks (3 fakeregfile_32x46 rclk)", 3),
+    ("register file write clocks (3 fakeregfile_32x46 wclk)", 3),
+]
+CORNERS = ("SS", "FF")
 SERVED_COLUMNS = ["corner", "group", "check", "rank", "startpoint", "endpoint", "clock_pin",
                   "clock_shift_ps", "slack_built_ps", "slack_without_ps"]
 # Group, heading, output bus of a launching macro, paths expected per check. The register
@@ -18,13 +27,63 @@ SHOWN = [("setup", "SS"), ("hold", "FF")]
 
 
 def group_of(sink):
-    if ".u_bank." in sink:
-        return "history bank clocks (32 fakeram7_256x32 clk)"
+    if ".u_bank." in sink and sink.endswith("/clk"):
+        return PIN_GROUPS[0][0]
     if sink.endswith("/rclk"):
-        return "register file read clocks (3 fakeregfile_32x46 rclk)"
+        return PIN_GROUPS[1][0]
     if sink.endswith("/wclk"):
-        return "register file write clocks (3 fakeregfile_32x46 wclk)"
-    raise ValueError("unknown macro clock sink: " + sink)
+        return PIN_GROUPS[2][0]
+    return None
+
+
+def read_table(path, columns):
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        sys.exit("FAIL: %s: %s" % (path, error))
+    if not rows:
+        sys.exit("FAIL: %s is empty" % path)
+    if rows[0] != columns:
+        sys.exit("FAIL: %s: header is not %s" % (path, ",".join(columns)))
+    entries = []
+    for line, row in enumerate(rows[1:], 2):
+        where = "%s line %d" % (path, line)
+        if len(row) != len(columns):
+            sys.exit("FAIL: %s: %d fields, not %d" % (where, len(row), len(columns)))
+        entries.append((where, dict(zip(columns, row))))
+    return entries
+
+
+def read_schedule(path):
+    if not os.path.isfile(path):
+        sys.exit("FAIL: missing " + path)
+    entries = read_table(path, SCHEDULE_COLUMNS)
+    if not entries:
+        sys.exit("FAIL: %s holds no pins" % path)
+    pins = defaultdict(set)
+    for where, row in entries:
+        group = group_of(row["sink"])
+        if group is None:
+            sys.exit("FAIL: %s: unknown macro clock sink %s" % (where, row["sink"]))
+        if row["corner"] not in CORNERS:
+            sys.exit("FAIL: %s: corner '%s'" % (where, row["corner"]))
+        try:
+            for column in ("planned_ps", "built_ps", "error_ps"):
+                float(row[column])
+            for column in ("launching_registers", "capturing_registers"):
+                int(row[column])
+        except ValueError as error:
+            sys.exit("FAIL: %s: %s" % (where, error))
+        if row["sink"] in pins[(group, row["corner"])]:
+            sys.exit("FAIL: %s: %s listed twice at %s" % (where, row["sink"], row["corner"]))
+        pins[(group, row["corner"])].add(row["sink"])
+    for group, count in PIN_GROUPS:
+        for corner in CORNERS:
+            if len(pins[(group, corner)]) != count:
+                sys.exit("FAIL: %s: %d pins of the %s at %s, expected %d"
+                         % (path, len(pins[(group, corner)]), group, corner, count))
+    return [row for _, row in entries]
 
 
 def read_served(clocks, corner):
@@ -35,21 +94,15 @@ def read_served(clocks, corner):
         if os.path.isfile(reason):
             sys.exit("FAIL: no served paths at %s: %s" % (corner, open(reason).read().strip()))
         sys.exit("FAIL: missing " + table)
-    with open(table) as handle:
-        rows = list(csv.reader(handle))
-    if not rows or rows[0] != SERVED_COLUMNS:
-        sys.exit("FAIL: %s: header is not %s" % (table, ",".join(SERVED_COLUMNS)))
 
     paths = defaultdict(list)
-    for line, row in enumerate(rows[1:], 2):
-        where = "%s line %d" % (table, line)
-        if len(row) != len(SERVED_COLUMNS):
-            sys.exit("FAIL: %s: %d fields, not %d" % (where, len(row), len(SERVED_COLUMNS)))
-        entry = dict(zip(SERVED_COLUMNS, row))
+    for where, entry in read_table(table, SERVED_COLUMNS):
         if entry["corner"] != corner:
             sys.exit("FAIL: %s: corner %s in the %s folder" % (where, entry["corner"], corner))
         if entry["check"] not in ("setup", "hold"):
             sys.exit("FAIL: %s: check '%s'" % (where, entry["check"]))
+        if "/" not in entry["clock_pin"]:
+            sys.exit("FAIL: %s: clock pin '%s' names no macro" % (where, entry["clock_pin"]))
         try:
             entry["rank"] = int(entry["rank"])
             for column in ("clock_shift_ps", "slack_built_ps", "slack_without_ps"):
@@ -90,23 +143,29 @@ def literal(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--schedule", required=True)
-    parser.add_argument("--run", required=True, help="commit or run that built the layout")
+    parser.add_argument("--schedule")
+    parser.add_argument("--run", help="commit or run that built the layout")
     parser.add_argument("--clocks", required=True, help="folder with SS/ and FF/ from the flat clock sessions")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--check-served", action="store_true", help="judge the served paths only, write nothing")
     arguments = parser.parse_args()
 
-    rows = list(csv.DictReader(open(arguments.schedule)))
-    if not rows:
-        sys.exit("FAIL: empty schedule table " + arguments.schedule)
+    if arguments.check_served:
+        for corner in CORNERS:
+            paths = read_served(arguments.clocks, corner)
+            print("PASS served paths %s: %d paths in %d pin groups"
+                  % (corner, sum(len(found) for found in paths.values()), len(SERVED_GROUPS)))
+        return
+    if None in (arguments.schedule, arguments.run, arguments.out):
+        parser.error("--schedule, --run and --out are needed to write the document")
+
+    rows = read_schedule(arguments.schedule)
     groups = defaultdict(list)
     served = {}
     for row in rows:
         key = (row["offset"], group_of(row["sink"]), row["corner"])
         groups[key].append(row)
         served[row["offset"]] = row["paths_served"]
-    if len(rows) != 76:
-        sys.exit("FAIL: %d rows, expected 38 macro clock pins at 2 corners" % len(rows))
 
     lines = [
         "Skew schedule",
