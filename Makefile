@@ -131,7 +131,7 @@ $(LANE)/floorplan/zomba_lane.odb: $(LANE)/floorplan/inputs.sha
 	@$(call layout_env,zomba_lane,$(LANE)/floorplan,$(LANE_SDC),$(SS_LIBS),$(LANE_LEFS),$(LANE)/synth/zomba_lane.v,) \
 		$(LAYOUT_CMD) -log $(LANE)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null
 
-$(LANE)/place/inputs.sha: FORCE $(LANE)/floorplan/zomba_lane.odb $(LANE_SDC) flow/place.tcl flow/scan_stitch.tcl \
+$(LANE)/place/inputs.sha: FORCE $(LANE)/floorplan/zomba_lane.odb $(LANE_SDC) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 		flow/checks.tcl flow/load.tcl
 	$(call update_stamp,$(THREADS))
 
@@ -169,7 +169,7 @@ $(TOP)/floorplan/zomba_fe.odb: $(TOP)/floorplan/inputs.sha
 		$(LAYOUT_CMD) -log $(TOP)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null
 
 $(TOP)/place/inputs.sha: FORCE $(TOP)/floorplan/zomba_fe.odb $(LANE)/abstract/zomba_lane.lef $(TOP_SDC) \
-		flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/load.tcl
+		flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/load.tcl
 	$(call update_stamp,$(THREADS))
 
 $(TOP)/place/zomba_fe.odb: $(TOP)/place/inputs.sha
@@ -363,6 +363,28 @@ top-picture: $(TOP)/final/zomba_fe.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(TOP)/final/zomba_fe.def \
 		-rd lefs="$(TOP_LEFS)" -rd out=$(ROOT)/doc/images/zomba_fe_routed.png -rd width=900
 
+# SPARE CELLS
+# The inventory of both routed levels, which fails where a level's spares leave 1% to 2% of
+# its standard-cell area. make spare-cells-doc RUN="..." copies it to doc/ for a recorded run.
+SPARE_RUN ?= this build
+$(BUILD)/spare_cells.rst: $(LANE)/final/zomba_lane.odb $(TOP)/final/zomba_fe.odb scripts/spare_inventory.py
+	python3 scripts/spare_inventory.py --level zomba_lane $(LANE)/final/zomba_lane.def \
+		--level zomba_fe $(TOP)/final/zomba_fe.def --lef $(TOP_LEFS) --run "$(SPARE_RUN)" --out $@
+
+.PHONY: spare-cells spare-cells-doc test-spare-inventory
+spare-cells: $(BUILD)/spare_cells.rst
+spare-cells-doc: spare-cells
+	python3 scripts/spare_inventory.py --level zomba_lane $(LANE)/final/zomba_lane.def \
+		--level zomba_fe $(TOP)/final/zomba_fe.def --lef $(TOP_LEFS) --run "$(SPARE_RUN)" --out doc/spare_cells.rst
+
+# One case holds too few spares, the other a spare whose name gives no cluster and kind.
+test-spare-inventory:
+	@mkdir -p $(BUILD)/spare_test
+	@$(call expect_failure,python3 scripts/spare_inventory.py --level zomba_lane tests/cases/spare_share_low.def \
+		--lef $(CELL_LEFS) --run test --out $(BUILD)/spare_test/low.rst,$(BUILD)/spare_test/low.log,spare_share_low,^FAIL spare share zomba_lane: 0.25%)
+	@$(call expect_failure,python3 scripts/spare_inventory.py --level zomba_lane tests/cases/spare_bad_name.def \
+		--lef $(CELL_LEFS) --run test --out $(BUILD)/spare_test/name.rst,$(BUILD)/spare_test/name.log,spare_bad_name,does not follow spare_CLUSTER_KIND_INDEX)
+
 # HAND-OFF
 # Every view that chip integration takes, for both levels, in one folder.
 HANDOFF := $(BUILD)/handoff
@@ -374,11 +396,12 @@ handoff_level = mkdir -p $(HANDOFF)/$(1) && \
 	cp $(BUILD)/$(1)/final/fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef && \
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 
-handoff: lane-gds lane-views top-gds top-views
+handoff: lane-gds lane-views top-gds top-views spare-cells
 	rm -rf $(HANDOFF)
 	$(call handoff_level,zomba_lane)
 	$(call handoff_level,zomba_fe)
 	cp doc/skew_schedule.rst $(HANDOFF)/
+	cp $(BUILD)/spare_cells.rst $(HANDOFF)/
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.txt
 	@ls $(HANDOFF)/*
 
@@ -398,14 +421,20 @@ test-handoff-manifest:
 # rewrites runs/signoff.csv from the run; otherwise the run is compared with it. RELEASE=1
 # applies the release bars, under which no item may be open.
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
+
+# The own checks run in a make of their own with -k, so that each of them runs and a failure
+# leaves the other steps standing. Make runs every recipe line that names $(MAKE) even under
+# -n, so the sub-make is called as OWN_CHECKS_MAKE, and make -n signoff only lists the steps.
+OWN_CHECKS_MAKE = $(MAKE) -k
 
 signoff: handoff
-	@failed=""; \
-	signoff run signoff/zomba_lane.toml -j $(JOBS) $(SIGNOFF_RECORD) || failed="$$failed zomba_lane"; \
-	signoff run signoff/zomba_fe.toml -j $(JOBS) $(SIGNOFF_RECORD) || failed="$$failed zomba_fe"; \
-	$(MAKE) own-checks check-floorplan lane-scan-shift top-scan-shift || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off passed: zomba_lane, zomba_fe and the own checks"
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/zomba_lane.toml -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_lane >> $(SIGNOFF_FAILED)
+	signoff run signoff/zomba_fe.toml -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_fe >> $(SIGNOFF_FAILED)
+	$(OWN_CHECKS_MAKE) own-checks check-floorplan lane-scan-shift top-scan-shift || echo own-checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "sign-off passed: zomba_lane, zomba_fe and the own checks"
 
 # EQUIVALENCE
 # The proof runs in the real build folder, with its inputs one folder below it.
@@ -524,7 +553,8 @@ bench-signoff:
 	signoff run signoff/zomba_fe.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/ci_top
 
 # CI
-ci: model-test check-cases bench-assertions test-bench-assertions test-handoff-manifest bench-signoff ci-flow
+ci: model-test check-cases bench-assertions test-bench-assertions test-handoff-manifest test-skew-schedule-doc \
+	test-spare-inventory bench-signoff ci-flow
 
 ci-flow:
 	$(MAKE) lane-place test-flow-checks lane-equivalence check-floorplan test-check-floorplan \

@@ -440,7 +440,7 @@ resource while the core domain is in reset gets ERROR.
    * - 0x000
      - ID
      - R
-     - 0x5A4F_0100
+     - bits 31:8 0x5A4F_11, bits 7:0 metal revision (see below)
    * - 0x004
      - CTRL
      - R/W
@@ -502,6 +502,28 @@ the request crosses to ``clk_core``, takes a free register-file cycle and
 returns; the wait is at most one sample period plus the crossings. A host
 read is never issued to the register-file entry that a write-back writes in
 the same cycle. It waits one cycle and then returns the advanced value.
+
+The ID register names the device (0x5A4F in bits 31:16), the base-layer
+release (bits 15:8, in binary-coded decimal) and the metal revision (bits
+7:0). Each bit of the metal revision comes from a tie cell of its own, placed
+beside the host interface's spare cells, so that a metal-only change can
+invert any bit through a spare inverter. Each release reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - Note
+   * - 1.0
+     - 0x5A4F_0100
+     - before the field existed, bits 7:0 were a constant
+   * - 1.1
+     - 0x5A4F_1100
+     - base layers of 1.1, metal revision 0
+   * - metal-only change n on 1.1
+     - 0x5A4F_11nn
+     - the change sets the revision to n (1 to 255)
 
 Commit
 ~~~~~~
@@ -687,6 +709,84 @@ outline was fixed at RTL freeze:
 * The top grid's M7 straps are at a 5.4 um pitch, twice as dense as first
   built, to keep the static drop at the register files within the top's
   2.0%.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells in their base layers, so that a
+later fix can be made in metal only. Every cluster holds the same mix, in
+LVT like the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating, enables and decodes
+   * - ``INVx1``
+     - 4
+     - polarity, the mux select, and an inverter pair as a delay
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - set and clear terms of a flag, wider decodes
+   * - ``AO22x1``
+     - 1
+     - a two-input mux with one inverter on its select, since the kit has no
+       mux cell
+   * - ``XOR2x1``
+     - 1
+     - a counter bit's toggle, a compare or a parity
+   * - ``BUFx4``
+     - 1
+     - a drive or slew fix on a long wire
+   * - ``DFFHQNx1``
+     - 2
+     - flags and counter bits without reset
+   * - ``DFFASRHQNx1``
+     - 1
+     - a register with an asynchronous reset (set and reset tied inactive)
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 4 and 1
+     - the ties of the cluster's inputs
+
+A cluster can build a small state change: a flag (a flop with an AOI21 or
+OAI21 for set and clear), a counter bit (a flop with an XOR2 and a NAND2
+for the carry) or a mux in front of a register (AO22 and an inverter ahead
+of a flop). A cluster is 22 cells and 2.49 um2. We size the spares at about
+1.5% of each level's standard-cell area, inside the 1% to 2% that a metal
+fix of this size needs without crowding the rows:
+
+* Lane: 24 clusters on a grid of 3 columns and 8 rows over the core, one at
+  the middle of each 21 by 14 um tile, so that no cell is more than about
+  13 um from a cluster. They add 59.8 um2, 1.5% of the lane's cells, and the
+  lane's utilization rises by 0.8 points inside the fixed outline.
+* Top: 32 clusters where its logic is: two by each carrier's input buffer,
+  one by each carrier's history control, four over the path engine and
+  four over the host interface (the AHB slave, the bridge and the core
+  registers). Each is seeded at the mean place of a slice of its logic
+  after global placement.
+
+The clusters are inserted after global placement and scan stitching, so that
+they join no chain, and are legalized with the rest. Every logic input is
+tied low through the cluster's tie cells, about eight pins a tie, and the
+reset flop's set and reset are tied high. The gates, the tie cells and their
+nets are kept from every later repair.
+
+The spare flops hang on the clock of the nearest register and join that
+register's leaf when the tree is built. A metal-only change that uses one
+then needs only data wires. A flop with a tied clock would need a new wire
+from a leaf, which moves that leaf's skew and load, and the tree can't be
+rebalanced in metal. The cost is the clock pin load of 72 flops in the lane
+and 96 at the top. The flops are kept from repair only once the tree is
+built, because the tree builder refuses a kept sink.
+
+doc/spare_cells.rst is generated from the routed levels by
+scripts/spare_inventory.py (``make spare-cells``). It lists each cluster's
+place, cells and clock net and the totals by cell type, and fails if a
+level's spares fall outside 1% to 2% of its standard-cell area.
 
 Clock tree and skew schedule
 ----------------------------

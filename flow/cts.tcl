@@ -45,6 +45,14 @@ if {$design eq "zomba_fe"} {
 }
 report_cts -out_file $stage_dir/cts.rpt
 
+# SPARE FLOPS
+# Kept from repair once the tree holds them, as the gates already are.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # PORT BUDGETS
 # The constraints are read again so that the port delays follow the built tree.
 set ::clock_tree_built 1

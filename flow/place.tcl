@@ -37,6 +37,7 @@ if {$design eq "zomba_fe"} {
 global_placement -timing_driven -density [dict get $level density]
 
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 # REPAIR
 # Mode func holds scan_en by case analysis, which would leave its tree unrepaired; it is
@@ -61,8 +62,15 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # SETUP REPAIR
+# Setup repair sizes down the scan enable tree, whose pins it reads as constant in mode func,
+# so the tree is repaired once more after it.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+detailed_placement
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_connect

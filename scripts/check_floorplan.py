@@ -118,7 +118,7 @@ def check(level, design, settings, sizes, kinds):
 
     # UTILIZATION
     # Fill and decap cells are left out, so that a routed layout reads as its placement did.
-    cell_area, macros = 0.0, []
+    cell_area, spare_area, macros = 0.0, 0.0, []
     for component in design["components"]:
         if component["master"] not in sizes:
             fail("no LEF size for %s" % component["master"])
@@ -131,10 +131,13 @@ def check(level, design, settings, sizes, kinds):
             macros.append(dict(component, x1=component["x"] + width, y1=component["y"] + height))
         elif not component["master"].startswith(FILL_PREFIXES):
             cell_area += width * height
+            if component["name"].startswith("spare_"):
+                spare_area += width * height
     macro_area = sum((m["x1"] - m["x"]) * (m["y1"] - m["y"]) for m in macros)
     utilization = 100.0 * cell_area / ((core_x1 - core_x0) * (core_y1 - core_y0) - macro_area)
-    print("utilization %.1f%% (cells %.1f um2, target 58%%)" % (utilization, cell_area)
-          if target["utilization"] else "utilization %.1f%% (cells %.1f um2)" % (utilization, cell_area))
+    cells = "cells %.1f um2, spares %.1f um2 of them" % (cell_area, spare_area)
+    print("utilization %.1f%% (%s, target 58%%)" % (utilization, cells)
+          if target["utilization"] else "utilization %.1f%% (%s)" % (utilization, cells))
     if target["utilization"]:
         low, high = target["utilization"]
         if not low <= utilization <= high:
@@ -203,10 +206,12 @@ def check(level, design, settings, sizes, kinds):
             fail("south edge order differs from the specification")
 
     # SCAN
-    plain = [c for c in design["components"] if c["master"].startswith("DFFHQN")]
+    # Spare flops stay out of the chains.
+    spares = [c for c in design["components"] if c["name"].startswith("spare_") and c["master"].startswith("DFF")]
+    plain = [c for c in design["components"] if c["master"].startswith("DFFHQN") and c not in spares]
     unexpected = [c["name"] for c in plain if not SCAN_EXCLUDE.search(c["name"])]
     scan = sum(1 for c in design["components"] if c["master"].startswith("SDFH"))
-    print("scan flops %d, plain flops kept by rule %d" % (scan, len(plain) - len(unexpected)))
+    print("scan flops %d, plain flops kept by rule %d, spare flops %d" % (scan, len(plain) - len(unexpected), len(spares)))
     if unexpected:
         fail("%d flops not swapped to scan, first %s" % (len(unexpected), unexpected[0]))
     report = settings.get("scan_chains")

@@ -20,6 +20,7 @@ def expected_files(levels):
                  level + ".func.sdc", level + ".shift.sdc"]
         files.extend(level + "/" + name for name in names)
     files.append("skew_schedule.rst")
+    files.append("spare_cells.rst")
     return files
 
 
