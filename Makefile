@@ -296,10 +296,13 @@ top-eco: $(TOP)/eco/zomba_fe.odb
 # MACRO CLOCK TRIM
 # The 38 macro clock pins are measured flat at SS and FF on the routed top, the branch is
 # trimmed towards the planned offsets, and the trimmed layout is measured again. The clock
-# check's verdict on the layout before the trim is only read for its table.
+# check's verdict on the layout before the trim is only read for its table. Rerouting moves
+# the pins by a few ps from the trim's estimate, so the layout nearer to the plan, before or
+# after the trim, goes on.
 TRIM := $(TOP)/trim
 TRIM_INPUTS := $(TOP)/eco/zomba_fe.odb $(LANE)/final/zomba_lane.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/trim.tcl \
-	flow/eco_common.tcl flow/macro_clock.tcl flow/measure_clocks.tcl scripts/check_clocks.py $(TOP_BACKEND_FLOW)
+	flow/eco_common.tcl flow/macro_clock.tcl flow/measure_clocks.tcl scripts/check_clocks.py scripts/trim_pick.py \
+	$(TOP_BACKEND_FLOW)
 
 $(TRIM)/inputs.sha: FORCE $(TRIM_INPUTS)
 	$(call update_stamp,$(THREADS) $(FF_LIBS) $(DONT_USE))
@@ -316,6 +319,11 @@ $(TRIM)/zomba_fe.odb: $(TRIM)/inputs.sha
 	@$(call flat_clocks,$(TRIM)/after,$(TRIM)/zomba_fe.v,$(TRIM)/zomba_fe.spef,$(LANE)/final/zomba_lane.v,$(strip \
 		$(LANE)/final/$$rc.spef),routed,routed)
 	@python3 scripts/check_clocks.py --run $(TRIM)/after --schedule $(TRIM)/after.csv > $(TRIM)/after.txt || true
+	@python3 scripts/trim_pick.py --before $(TRIM)/before.csv --after $(TRIM)/after.csv; status=$$?; \
+	if [ $$status -eq 3 ]; then \
+		for file in odb def v spef; do cp $(TOP)/eco/zomba_fe.$$file $(TRIM)/zomba_fe.$$file; done; \
+		cp $(TRIM)/before.csv $(TRIM)/after.csv; cp $(TRIM)/before.txt $(TRIM)/after.txt; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
 	@echo "before the trim:"; grep -h "offset" $(TRIM)/before.txt
 	@echo "after the trim:"; grep -h "offset" $(TRIM)/after.txt
 	@cat $(TRIM)/trim.figures.rpt
