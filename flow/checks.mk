@@ -226,3 +226,75 @@ test-bench-assertions:
 		> $(BENCH_SIM)/bad/run.log 2>&1 && [ "$$(tail -1 $(BENCH_SIM)/bad/run.log)" = "BENCH PASS" ]; then \
 		echo "the simulator passed a path engine that reads written entries"; exit 1; \
 	else echo "bench under the simulator failed on the planted fault, as it must: $$(grep -m1 -i 'no_read_of_written_entry\|assert' $(BENCH_SIM)/bad/run.log)"; fi
+
+# MACRO CLOCK TRIM TRIAL
+# A scratch copy of the ECO stage's top gets one cell of the macro clock branch resized, so that
+# the pins behind it leave the plan, and the trim stage runs on it. The trial reads the ECO
+# stage's and the lane's files as they are and has no rule that could rebuild them.
+.PHONY: top-trim-trial
+TRIM_TRIAL := $(TOP)/trim_trial
+TRIM_TRIAL_INPUTS = $(TOP)/eco/zomba_fe.odb $(TOP)/eco/zomba_fe.v $(TOP)/eco/zomba_fe.spef $(LANE)/final/zomba_lane.v \
+	$(LANE)/final/slow.spef $(LANE)/final/fast.spef $(LANE_VIEW_LIBS)
+
+# Errors against plan (ps) of the pushed pins, then the worst of each pin at SS or FF, before the
+# push, after it and after the trim. $(1) trial folder.
+define trim_trial_table
+awk -F, -v limit=10 -v push=15 -v minimum=4 -v rows=76 ' \
+	function size(value) { return value < 0 ? -value : value } \
+	FILENAME ~ /pushed_pins/ { order[++count] = $$1; next } \
+	FNR == 1 { stage++; next } \
+	{ error[$$2, $$3, stage] = $$6; pins[$$2] = 1; read[stage]++ } \
+	END { \
+		for (s = 1; s <= 3; s++) if (read[s] != rows) { printf "FAIL trim trial: table %d has %d rows, not %d\n", s, read[s], rows; exit 1 } \
+		printf "%-58s %7s %7s %7s %7s %7s %7s\n", "pushed pin", "SS eco", "pushed", "trimmed", "FF eco", "pushed", "trimmed"; \
+		for (i = 1; i <= count; i++) { \
+			p = order[i]; \
+			printf "%-58s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f\n", p, error[p, "SS", 1], error[p, "SS", 2], error[p, "SS", 3], \
+				error[p, "FF", 1], error[p, "FF", 2], error[p, "FF", 3]; \
+			if (size(error[p, "SS", 2]) >= push) far++; \
+		} \
+		printf "\n%-58s %7s %7s %7s\n", "pin, worst error at SS or FF", "eco", "pushed", "trimmed"; \
+		for (p in pins) { \
+			line = sprintf("%-58s", p); \
+			for (s = 1; s <= 3; s++) { \
+				w = size(error[p, "SS", s]) > size(error[p, "FF", s]) ? size(error[p, "SS", s]) : size(error[p, "FF", s]); \
+				line = line sprintf(" %7.1f", w); \
+				if (w > worst[s]) { worst[s] = w; where[s] = p } \
+			} \
+			print line | "sort"; \
+		} \
+		close("sort"); \
+		printf "\npins pushed %d ps or more at SS: %d of %d\n", push, far, count; \
+		printf "worst error: %.1f ps before the push, %.1f ps after it, %.1f ps after the trim (%s)\n", worst[1], worst[2], worst[3], where[3]; \
+		if (far < minimum) { printf "FAIL trim trial: fewer than %d pins pushed %d ps off plan at SS\n", minimum, push; exit 1 } \
+		if (worst[3] > limit) { printf "FAIL trim trial: a pin is %.1f ps off plan after the trim (limit %d ps)\n", worst[3], limit; exit 1 } \
+		printf "PASS trim trial: every pin within %d ps of plan after the trim\n", limit \
+	}' $(1)/push/pushed_pins.txt $(1)/eco.csv $(1)/pushed.csv $(1)/trimmed.csv
+endef
+
+top-trim-trial:
+	@for file in $(TRIM_TRIAL_INPUTS); do test -f $$file || { echo "FAIL: missing $$file"; exit 1; }; done
+	rm -rf $(TRIM_TRIAL) && mkdir -p $(TRIM_TRIAL)/eco $(TRIM_TRIAL)/push $(TRIM_TRIAL)/pushed $(TRIM_TRIAL)/trim \
+		$(TRIM_TRIAL)/trimmed
+	@$(call flat_clocks,$(TRIM_TRIAL)/eco,$(TOP)/eco/zomba_fe.v,$(TOP)/eco/zomba_fe.spef,$(LANE)/final/zomba_lane.v,$(strip \
+		$(LANE)/final/$$rc.spef),routed,routed)
+	@python3 scripts/check_clocks.py --run $(TRIM_TRIAL)/eco --schedule $(TRIM_TRIAL)/eco.csv > $(TRIM_TRIAL)/eco.txt || true
+	@echo "layout: zomba_fe trim trial, branch cell resized"
+	@$(call top_backend_env,$(TRIM_TRIAL)/push,$(TOP_SDC),$(TOP)/eco/zomba_fe.odb,,slow fast,$(TOP_SHIFT_SDC)) \
+		$(LAYOUT_CMD) -log $(TRIM_TRIAL)/push/push.log flow/trim_trial.tcl > /dev/null
+	@cat $(TRIM_TRIAL)/push/push.figures.rpt
+	@$(call flat_clocks,$(TRIM_TRIAL)/pushed,$(TRIM_TRIAL)/push/zomba_fe.v,$(TRIM_TRIAL)/push/zomba_fe.spef,$(strip \
+		$(LANE)/final/zomba_lane.v),$(LANE)/final/$$rc.spef,routed,routed)
+	@python3 scripts/check_clocks.py --run $(TRIM_TRIAL)/pushed --schedule $(TRIM_TRIAL)/pushed.csv \
+		> $(TRIM_TRIAL)/pushed.txt || true
+	@echo "layout: zomba_fe trim trial, trim"
+	@$(call top_backend_env,$(TRIM_TRIAL)/trim,$(TOP_SDC),$(TRIM_TRIAL)/push/zomba_fe.odb,,slow fast,$(TOP_SHIFT_SDC)) \
+		TRIM_TABLE=$(TRIM_TRIAL)/pushed.csv $(LAYOUT_CMD) -log $(TRIM_TRIAL)/trim/trim.log flow/trim.tcl > /dev/null
+	@cat $(TRIM_TRIAL)/trim/trim.figures.rpt
+	@$(call flat_clocks,$(TRIM_TRIAL)/trimmed,$(TRIM_TRIAL)/trim/zomba_fe.v,$(TRIM_TRIAL)/trim/zomba_fe.spef,$(strip \
+		$(LANE)/final/zomba_lane.v),$(LANE)/final/$$rc.spef,routed,routed)
+	@python3 scripts/check_clocks.py --run $(TRIM_TRIAL)/trimmed --schedule $(TRIM_TRIAL)/trimmed.csv \
+		> $(TRIM_TRIAL)/trimmed.txt || true
+	@for stage in eco pushed trimmed; do echo "$$stage:"; grep -h "offset" $(TRIM_TRIAL)/$$stage.txt; done
+	@$(call trim_trial_table,$(TRIM_TRIAL)) > $(TRIM_TRIAL)/table.txt; status=$$?; cat $(TRIM_TRIAL)/table.txt; exit $$status
+

@@ -125,6 +125,76 @@ while {1} {
   set net [[[lindex $loads 0] findITerm Y] getNet]
 }
 set now $base
+
+# GROUPS
+# A cell of the branch below the trunk moves only the pins behind it, late or early, which the
+# trunk and the delay cells can't mend. Where those pins are further off plan than the aim, the
+# cell takes the buffer size that leaves them nearest to plan, smallest groups first, so that a
+# group is set before the cells that feed it.
+set group_aim_ps 10.0
+proc trim_pins_behind {net} {
+  set behind {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend behind [$inst getName]/[[$term getMTerm] getName]
+    } else {
+      lappend behind {*}[trim_pins_behind [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $behind
+}
+
+set groups {}
+set nets [list [[[lindex $trunk end] findITerm Y] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && ![[$inst getMaster] isBlock]} {
+      set output [[$inst findITerm Y] getNet]
+      set behind [trim_pins_behind $output]
+      if {[llength $behind] >= 2} {
+        lappend groups [list [llength $behind] [$inst getName] $behind]
+      }
+      lappend nets $output
+    }
+  }
+}
+set buffer_sizes [lsort -unique [lsearch -all -inline -glob [concat $::macro_clock_trims $::macro_clock_delay_cells] BUF*]]
+set worst [trim_worst $pins $errors $base $now]
+foreach group [lsort -integer -index 0 $groups] {
+  lassign $group count name behind
+  set group_worst [trim_worst $behind $errors $base $now]
+  if {$group_worst <= $group_aim_ps} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set best [list [[$inst getMaster] getName] $group_worst $now $worst]
+  $inst setDoNotTouch 0
+  foreach master $buffer_sizes {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set trial [trim_arrivals $pins]
+    set trial_group [trim_worst $behind $errors $base $trial]
+    set trial_worst [trim_worst $pins $errors $base $trial]
+    if {$trial_group < [lindex $best 1] - 0.5 && $trial_worst <= $worst} {
+      set best [list $master $trial_group $trial $trial_worst]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  $inst setDoNotTouch 1
+  lassign $best master group_worst now worst
+  puts [format "trim: %s is %s, worst error of its %d pins %.1f ps" $name $master $count $group_worst]
+}
+estimate_parasitics -placement
+lappend lines [trim_report groups $pins $errors $base $now]
+
+# TRUNK SIZES
 set worst [trim_worst $pins $errors $base $now]
 foreach inst $trunk {
   set kind [string range [[$inst getMaster] getName] 0 1]
@@ -149,7 +219,9 @@ estimate_parasitics -placement
 lappend lines [trim_report branch $pins $errors $base $now]
 
 # SINGLE PINS
-# A pin early at both corners gets a delay cell of its own.
+# A pin early at both corners gets a delay cell of its own. Routed, a new cell came out 2 to 5 ps
+# later than this estimate, so it is kept only where the estimate leaves the pin within the pin
+# aim at both corners.
 set added {}
 foreach pin $pins {
   lassign [dict get $base $pin] base_ss base_ff
@@ -169,8 +241,9 @@ foreach pin $pins {
     estimate_parasitics -placement
     set trial_ss [expr {$error_ss + [trim_arrival $pin slow] - $now_ss}]
     set trial_ff [expr {$error_ff + [trim_arrival $pin fast] - $now_ff}]
-    if {max(abs($trial_ss), abs($trial_ff)) < [lindex $best 1] - 1.0} {
-      set best [list $master [expr {max(abs($trial_ss), abs($trial_ff))}]]
+    set trial_worst [expr {max(abs($trial_ss), abs($trial_ff))}]
+    if {$trial_worst <= $pin_aim_ps && $trial_worst < [lindex $best 1] - 1.0} {
+      set best [list $master $trial_worst $trial_ss $trial_ff]
     }
   }
   if {[lindex $best 0] eq ""} {
@@ -183,6 +256,7 @@ foreach pin $pins {
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     set_dont_touch [get_cells $cell]
     lappend added $cell
+    puts [format "trim: %s gets %s, error SS %.1f ps, FF %.1f ps" $pin {*}[lreplace $best 1 1]]
   }
   estimate_parasitics -placement
   set now [trim_arrivals $pins]

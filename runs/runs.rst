@@ -436,3 +436,45 @@ at 6).
      - 0
      - 0
      - 4,906
+   * - 16
+     - 717fc40 (v1.0), fresh clone
+     - lane
+     - make handoff, detailed route, final
+     - +5.4
+     - 0
+     - +10.3
+     - 
+     - 0
+     - 4,110
+   * - 16
+     - 717fc40 (v1.0), fresh clone
+     - top
+     - make handoff, hand-off manifest passes
+     - +19.2
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 
+   * - 16
+     - v1.0 layout, trial on be353f0
+     - top
+     - trim trial: 4 macro clock pins pushed to 27.0 ps off plan, trimmed to
+       8.8 ps worst
+     - +19.2
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 
+   * - 16
+     - 1.1 layout of be353f0, trial on be353f0
+     - top
+     - trim trial: 4 macro clock pins pushed to 16.8 ps off plan, trimmed to
+       9.8 ps worst (12.2 ps before the push)
+     - +63.0
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 
