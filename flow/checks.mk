@@ -298,3 +298,45 @@ top-trim-trial:
 	@for stage in eco pushed trimmed; do echo "$$stage:"; grep -h "offset" $(TRIM_TRIAL)/$$stage.txt; done
 	@$(call trim_trial_table,$(TRIM_TRIAL)) > $(TRIM_TRIAL)/table.txt; status=$$?; cat $(TRIM_TRIAL)/table.txt; exit $$status
 
+# METAL-ONLY ECO
+# A change of wiring alone, from a list in eco/, on a copy of the routed lane: spare cells are
+# wired in, only the changed nets are routed again, and the frozen check compares the result
+# with the copied start. The targets read the final stage's files as they are and have no
+# rule that could rebuild them.
+.PHONY: lane-metal-eco-trial test-lane-metal-eco-moved
+METAL_ECO := $(LANE)/metal_eco
+METAL_ECO_CHANGES ?= eco/zomba_lane_trial.tcl
+METAL_ECO_MOVED_CHANGES ?= eco/zomba_lane_trial_moved.tcl
+METAL_ECO_START_FILES = $(LANE)/final/zomba_lane.odb $(LANE)/final/zomba_lane.def $(LANE)/final/zomba_lane.v \
+	$(LANE)/final/slow.spef $(LANE)/final/fast.spef
+
+# $(1) stage folder, $(2) change list
+define metal_eco_change
+@for file in $(METAL_ECO_START_FILES); do test -f $$file || { echo "FAIL: missing $$file"; exit 1; }; done
+mkdir -p $(METAL_ECO)/start && cp $(METAL_ECO_START_FILES) $(METAL_ECO)/start/
+rm -rf $(METAL_ECO)/$(1) && mkdir -p $(METAL_ECO)/$(1)
+@echo "layout: zomba_lane metal-only change, $(1)"
+@$(call backend_env,$(METAL_ECO)/$(1),$(LANE_SDC),$(METAL_ECO)/start/zomba_lane.odb,$(METAL_ECO)/start,slow fast,$(LANE_SHIFT_SDC)) \
+	ECO_CHANGES=$(2) $(LAYOUT_CMD) -log $(METAL_ECO)/$(1)/metal_eco.log flow/metal_eco.tcl > /dev/null \
+	|| { grep -h "CHECK FAILED\|ERROR\|^Error" $(METAL_ECO)/$(1)/metal_eco.log | head -5; exit 1; }
+@cat $(METAL_ECO)/$(1)/metal_eco.figures.rpt
+endef
+
+# $(1) stage folder, $(2) suffix of the report folder
+metal_eco_signoff = signoff run signoff/zomba_lane_metal_eco.toml --only frozen -v -j $(JOBS) -D build=$(BUILD) \
+	-D stage=$(1) --out $(BUILD)/signoff/metal_eco$(2)
+
+lane-metal-eco-trial:
+	$(call metal_eco_change,trial,$(METAL_ECO_CHANGES))
+	@mkdir -p $(BUILD)/signoff
+	@$(call metal_eco_signoff,trial,) > $(BUILD)/signoff/metal_eco.log 2>&1; status=$$?; \
+	cat $(BUILD)/signoff/metal_eco.log; \
+	[ $$status -eq 0 ] && grep -q "^PASS  *frozen" $(BUILD)/signoff/metal_eco.log
+
+# The variant also moves one cell by a site: the frozen check must fail on base_layers.
+test-lane-metal-eco-moved:
+	$(call metal_eco_change,moved,$(METAL_ECO_MOVED_CHANGES))
+	@mkdir -p $(BUILD)/signoff
+	@$(call expect_failure,$(call metal_eco_signoff,moved,_moved),$(BUILD)/signoff/metal_eco_moved.log,\
+		frozen check,fail base_layers)
+

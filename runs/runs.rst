@@ -436,6 +436,17 @@ at 6).
      - 0
      - 0
      - 4,906
+   * - 15
+     - 1.1 lane of 737ac50
+     - lane
+     - metal-only change on two spare inverters, not released: frozen passes;
+       a variant with one cell moved fails it
+     - +7.8
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 4,180
    * - 16
      - 717fc40 (v1.0), fresh clone
      - lane
