@@ -17,6 +17,8 @@ help:
 	@echo "         top-scan-shift test-top-scan-shift"
 	@echo "         lane-cts lane-route lane-final lane-gds lane-views"
 	@echo "         top-cts top-route top-eco top-trim top-final top-gds top-views"
+	@echo "         spare-cells spare-cells-doc handoff signoff"
+	@echo "         top-trim-trial lane-metal-eco-trial test-lane-metal-eco-moved mutant-proofs"
 
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
@@ -562,7 +564,7 @@ bench-signoff:
 
 # CI
 ci: model-test check-cases bench-assertions test-bench-assertions test-handoff-manifest test-skew-schedule-doc \
-	test-spare-inventory bench-signoff ci-flow
+	test-spare-inventory mutant-proof-top_012_in_top test-mutant-proofs bench-signoff ci-flow
 
 ci-flow:
 	$(MAKE) lane-place test-flow-checks lane-equivalence check-floorplan test-check-floorplan \

@@ -340,3 +340,32 @@ test-lane-metal-eco-moved:
 	@$(call expect_failure,$(call metal_eco_signoff,moved,_moved),$(BUILD)/signoff/metal_eco_moved.log,\
 		frozen check,fail base_layers)
 
+# MUTANT PROOFS
+# Every survivor of the mutant draws is compared with its RTL by an unbounded proof, one config
+# in formal/ each. The config records the verdict that the proof must reach, so an undecided
+# proof passes only where the config records it as undecided. Each proof runs on one core and
+# stops at its own budget: run with -j 4.
+MUTANT_PROOF_RUN := $(BUILD)/formal
+MUTANT_PROOFS := $(patsubst formal/%.toml,mutant-proof-%,$(sort $(wildcard formal/*.toml)))
+
+.PHONY: mutant-proofs test-mutant-proofs $(MUTANT_PROOFS)
+
+mutant-proofs: $(MUTANT_PROOFS)
+	@echo "PASS mutant proofs: every verdict as recorded"
+
+$(MUTANT_PROOFS): mutant-proof-%:
+	@mkdir -p $(MUTANT_PROOF_RUN)
+	@python3 formal/prove.py formal/$*.toml --work $(MUTANT_PROOF_RUN) > $(MUTANT_PROOF_RUN)/$*.log 2>&1; \
+		status=$$?; cat $(MUTANT_PROOF_RUN)/$*.log; exit $$status
+
+# The cases in formal/bad are mutants that the bench catches, recorded as equivalent: each
+# proof must find the difference and fail.
+MUTANT_PROOF_CASES := $(sort $(wildcard formal/bad/*.toml))
+
+test-mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_RUN)/bad
+	@for case in $(MUTANT_PROOF_CASES); do \
+		name=$$(basename $$case .toml); \
+		$(call expect_failure,python3 formal/prove.py $$case --work $(MUTANT_PROOF_RUN)/bad,\
+			$(MUTANT_PROOF_RUN)/bad/$$name.log,mutant proof $$name,^FAIL $$name: differs); \
+	done

@@ -436,6 +436,17 @@ at 6).
      - 0
      - 0
      - 4,906
+   * - 14
+     - 24220ab (RTL)
+     - both
+     - mutant survivors against formal equivalence: top 12 proved, 11 argued,
+       not proved
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - 15
      - 1.1 lane of 737ac50
      - lane
