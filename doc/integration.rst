@@ -58,6 +58,10 @@ top level by level.
    * - Skew schedule
      - one for the block
      - The built MACRO_EARLY offsets at SS and FF
+   * - Spare cells
+     - one for the block
+     - Every spare cluster of both levels with its place, cells and clock
+       net, generated from the routed databases
    * - Manifest
      - one for the block
      - Size and SHA-256 of each file, the commit, and whether the work tree
@@ -481,6 +485,26 @@ After the first resets the host writes the inactive page, ENABLE and the
 offsets, then commits. Until then every carrier is disabled and no output is
 written, but the unknown delays can set CLAMP bits, so the host clears CLAMP
 after the first commit.
+
+Metal-only changes
+------------------
+
+Both levels carry spare cells in their base layers for a later fix in
+metal: 24 clusters on a grid over each lane and 32 at the top beside each
+carrier's input buffer and history control, the path engine and the host
+interface. Each cluster holds gates, an AO22 as a mux, a buffer and three
+flops, with every input tied through the cluster's own tie cells, and the
+flops on the clock leaf of the nearest registers. The specification's
+physical section gives the mix and its reasons, and the hand-off's spare
+cell list gives every cluster.
+
+A metal-only change reconnects spares, routes only the nets it touches and
+is judged by the sign-off command's frozen check against the released
+database, with base layers kept. The layout flow's ``flow/metal_eco.tcl``
+is the start of that stage. The ID register's bits 7:0 are the metal
+revision, one tie cell a bit beside the host interface's spares, and a
+metal-only change sets them through a spare inverter, so that software
+reads which metal revision it runs on. Release 1.1 reads 0x5A4F_1100.
 
 Test
 ----

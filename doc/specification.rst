@@ -917,11 +917,16 @@ Cells'). Three steps build it:
   and scales between SS and FF as the table assumes, and aims it at -80 ps
   with placement parasitics.
 * A trim stage on the routed top measures every pin flat at SS and FF with
-  extracted parasitics, resizes the cells ahead of the branch and adds a
-  delay cell ahead of a pin that is early at both corners, routes the
-  change and measures again. It aims at every pin within 10 ps of plan at
-  both corners, half the tolerance, to leave room for the difference
-  between the flat analysis and the top's own.
+  extracted parasitics. It first resizes each branch cell whose pins are
+  more than 10 ps off plan, smallest groups first, then the cells ahead of
+  the branch, and adds a delay cell ahead of a pin that is early at both
+  corners only where its estimate leaves the pin within 5 ps, since routed
+  delay cells came out 2 to 5 ps later than estimated. It routes the change
+  and measures again, and the layout nearer to plan, before or after the
+  trim, goes on. It aims at every pin within 10 ps of plan at both corners,
+  half the tolerance, to leave room for the difference between the flat
+  analysis and the top's own. A trial that pushes four pins 15 ps or more
+  off plan and trims them back is kept as ``make top-trim-trial``.
 
 Further offsets are added only where the trial placement shows a
 multi-register loop, or a fixed latency with a short stage beside a long
