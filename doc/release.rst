@@ -1,13 +1,177 @@
-Zomba-FE 1.0
-============
+Zomba-FE releases
+=================
 
-Release 1.0 of Zomba-FE is the fading engine of one MIMO link as a hard block
-for the emulator chip: a top level (``zomba_fe``) in ASAP7 at 1.125 GHz with
-eight hardened lanes (``zomba_lane``), 32 history SRAMs and 3 path-state
-register files. It is the commit tagged ``v1.0``.
+Zomba-FE is the fading engine of one MIMO link as a hard block for the
+emulator chip: a top level (``zomba_fe``) in ASAP7 at 1.125 GHz with eight
+hardened lanes (``zomba_lane``), 32 history SRAMs and 3 path-state register
+files. Each release is a tagged commit whose ``make signoff`` rebuilds both
+levels from the RTL to GDS.
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``. It is a full-layer release on the
+design of 1.0, made so that the next change can be made in metal only. The
+next job starts from its databases.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Spare-cell clusters in the base layers of both levels: 24 on a grid
+       over each lane (1.42% of its routed cell area) and 32 at the top by
+       each carrier's input buffer and history control, the path engine and
+       the host interface (1.39%). Each cluster holds NAND2, NOR2, inverters,
+       AOI21, OAI21, AOI22, an AO22 as mux, XOR2, a buffer and three flops,
+       one with reset, tied through its own tie cells.
+     - 1.0 had no spares, so any fix needed every mask again. The mix can
+       build a flag, a counter bit or a mux in front of a register
+       (specification, section Spare cells).
+   * - ID bits 7:0 are the metal revision, each bit from a tie cell of its
+       own beside the host interface's spares; bits 15:8 carry the
+       base-layer release. 1.1 reads 0x5A4F_1100.
+     - Software must be able to tell a metal revision. This is the only RTL
+       change (runs/07).
+   * - smp_clk is timed at 4.0690 ns.
+     - The limit now gives 245.76 MHz exactly (4.06901 ns); 1.0 was timed at
+       4.0691 ns.
+   * - The macro clock trim resizes branch cells whose pins are off plan,
+       keeps delay cells only near their aim, and passes on the layout
+       nearer to plan, before or after the trim.
+     - On the 1.1 top the trim took the worst MACRO_EARLY pin from 12.2 to
+       9.8 ps. A trial that pushes four pins 15 to 17 ps off plan is trimmed
+       back to 9.8 ps (runs/16).
+   * - Setup repair at placement is followed by a second repair of the scan
+       enable tree.
+     - Setup repair had sized that tree down to 676 ps of slew at one top
+       flop, since it reads its pins as constant in mode func.
+   * - ``make -n signoff`` starts no run, and ``make signoff`` fails when the
+       skew schedule's served paths are missing or short.
+     - Open points of the 1.0 hand-off.
+
+Tried, not released: a metal-only change through two spare inverters of the
+lane passes the sign-off command's frozen check with base layers kept, and a
+variant that moves one cell fails it (runs/15). The twelve mutant survivors
+went through unbounded proofs: top 12 is proved equivalent, and the other
+eleven ended undecided and stay argued (runs/14).
+
+Sign-off
+~~~~~~~~
+
+``make signoff RECORD=1 THREADS=4 JOBS=4`` on a fresh clone of commit
+42c9fe9 into an empty build folder gave SIGNOFF PASS at both levels,
+every own check passed, and it wrote ``runs/signoff.csv`` (runs/17). ``make
+signoff RELEASE=1`` on the release commit applied the release bars and
+compared every sign-off figure with that record (runs/18).
+
+Figures against 1.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Lane 1.1 (1.0)
+     - Top 1.1 (1.0)
+   * - ``clk_core`` setup slack at SS
+     - 0
+     - +13.5 ps (+12.2 ps)
+     - +72.4 ps (+27.0 ps)
+   * - Hold slack at FF
+     - 0
+     - +6.0 ps (+10.1 ps)
+     - +10.2 ps (+9.6 ps)
+   * - Outline
+     - lane 65.556 x 113.04 um, top at most 153,100 um2
+     - 65.556 x 113.04 um (the same)
+     - 632.988 x 241.380 um, 152,791 um2 (the same)
+   * - Cells, routed
+     -
+     - 29,395 (28,753)
+     - 38,557 (36,971)
+   * - Spare cells, share of cell area
+     - 1% to 2%
+     - 1.42% (none)
+     - 1.39% (none)
+   * - Static drop
+     - lane 1.0%, top 2.0%
+     - 0.30% (0.31%)
+     - 1.34% (1.34%)
+   * - Power in the workload
+     -
+     - 14.0 mW (13.9 mW)
+     - 312.0 mW (310.9 mW)
+   * - Hold buffers, share of cell area
+     - under 10%
+     - 1.6% (1.6%)
+     - 6.6% (7.3%)
+   * - SLVT share
+     - at most 32%
+     - 10.3% (10.4%)
+     - 7.4% (4.4%)
+   * - ``clk_core`` insertion, flat at SS
+     - 595 ps
+     -
+     - 504.2 ps (496.5 ps)
+   * - Skew apart from the scheduled offsets, SS and FF
+     - 100 ps
+     -
+     - 78.8 ps, 56.8 ps (53.5 ps, 40.0 ps)
+   * - MACRO_EARLY, worst pin against plan
+     - 20 ps, aim 10 ps
+     -
+     - 9.8 ps (8.8 ps)
+   * - Flat setup at SS, hold at FF
+     - 0
+     -
+     - +7.8 ps, +10.2 ps (+5.4 ps, +10.2 ps)
+   * - Setup in mode shift at SS
+     -
+     -
+     - +150 ps (+244 ps)
+   * - Line and branch coverage
+     - 90%
+     - 100%, 100% (the same)
+     - 99.3%, 97.9% (the same)
+   * - Mutants caught, all and in control
+     - 26 of 30, 14 of 20
+     - 28, 15 (the same)
+     - 28, 17 (the same)
+
+The spare cells and their repairs add 642 routed cells to the lane and
+1,586 to the top. Skew apart from the offsets grew from
+53.5 to 78.8 ps at SS, inside the 100 ps limit, and the lane's hold slack
+fell from 10.1 to 6.0 ps, inside its limit.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Those of 1.0 on the memory views, the memories' layout, the RC rules, the
+  port budget procedures and the drop limits still hold. The chip's test
+  wiring now has 150 ps of the block's setup slack in mode shift at SS.
+* Eleven mutants survive and are argued, not proved (runs/14). The proofs of
+  lane 94 and 96 in a model of the lane inside the top found differences
+  that a replay with the real datapath did not confirm.
+* The metal-only stage has wired only an inverter pair; a change of
+  function on other spare kinds is untried, and its changed lane was not
+  taken through GDS, DRC or LVS.
+* No delay cell of the trim has yet been kept on a routed layout under its
+  5 ps rule, and only late pushes of a branch group were tried.
+
+Nothing is open in ``signoff/pending``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged ``v1.0``.
 
 Delivered
----------
+~~~~~~~~~
 
 ``make handoff`` gathers the views of both levels into one folder with a
 manifest of the sizes, SHA-256 and commit of its files.
@@ -40,7 +204,7 @@ The documents are the specification, the interface document, the
 integration notes, the design review, the skew schedule and the run records.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff RECORD=1`` was run on a clean clone of commit 464a012 into an
 empty build folder (runs/12), and wrote ``runs/signoff.csv``. The release
@@ -63,7 +227,7 @@ the release bars and compares every sign-off figure with that record
      - all pass
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +286,7 @@ Main figures
      - 28 of 30, 17 of 20
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The history banks and register files are timed with the kit's typical view
   at every corner, with a 10% derate, so figures through them are estimates.
@@ -142,7 +306,7 @@ Known limitations
 Nothing is open in ``signoff/pending``.
 
 Rebuild
--------
+~~~~~~~
 
 On a clean checkout of the release commit, with the programs and versions
 given in the tools notes:

@@ -756,18 +756,21 @@ A cluster can build a small state change: a flag (a flop with an AOI21 or
 OAI21 for set and clear), a counter bit (a flop with an XOR2 and a NAND2
 for the carry) or a mux in front of a register (AO22 and an inverter ahead
 of a flop). A cluster is 22 cells and 2.49 um2. We size the spares at about
-1.5% of each level's standard-cell area, inside the 1% to 2% that a metal
-fix of this size needs without crowding the rows:
+1.5% of each level's standard-cell area at placement, inside the 1% to 2%
+that a metal fix of this size needs without crowding the rows. Repair and
+hold buffers add cells later, so the routed share is lower:
 
 * Lane: 24 clusters on a grid of 3 columns and 8 rows over the core, one at
   the middle of each 21 by 14 um tile, so that no cell is more than about
-  13 um from a cluster. They add 59.8 um2, 1.5% of the lane's cells, and the
-  lane's utilization rises by 0.8 points inside the fixed outline.
+  13 um from a cluster. They add 59.8 um2, 1.45% of the lane's cells at
+  placement and 1.42% routed, and the lane's utilization rises by 0.9
+  points inside the fixed outline.
 * Top: 32 clusters where its logic is: two by each carrier's input buffer,
   one by each carrier's history control, four over the path engine and
   four over the host interface (the AHB slave, the bridge and the core
   registers). Each is seeded at the mean place of a slice of its logic
-  after global placement.
+  after global placement. They add 79.8 um2, 1.56% at placement and 1.39%
+  routed.
 
 The clusters are inserted after global placement and scan stitching, so that
 they join no chain, and are legalized with the rest. Every logic input is

@@ -8,7 +8,9 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``03-top-placement.rst``, ``04-mutants.rst``, ``05-lane-back-end.rst``,
 ``06-top-back-end.rst``, ``07-rtl-freeze.rst``, ``08-second-review.rst``,
 ``09-signoff-excerpts.rst``, ``10-mutants.rst``, ``11-closure-layout.rst``,
-``12-clean-signoff.rst``, ``13-release.rst``. From runs/11 on, every layout step ran at 4
+``12-clean-signoff.rst``, ``13-release.rst``, ``14-mutant-proofs.rst``,
+``15-metal-eco-trial.rst``, ``16-trim-trial.rst``,
+``17-release-1.1-record.rst``. From runs/11 on, every layout step ran at 4
 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -500,3 +502,23 @@ at 6).
      - 
      - 0
      - 
+   * - 17
+     - 42c9fe9, fresh clone
+     - lane
+     - make signoff RECORD=1: SIGNOFF PASS, own checks pass
+     - +13.5
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 4,180
+   * - 17
+     - 42c9fe9, fresh clone
+     - top
+     - make signoff RECORD=1: SIGNOFF PASS, own checks pass
+     - +72.4
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 5,037
