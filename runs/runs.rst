@@ -10,7 +10,7 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``09-signoff-excerpts.rst``, ``10-mutants.rst``, ``11-closure-layout.rst``,
 ``12-clean-signoff.rst``, ``13-release.rst``, ``14-mutant-proofs.rst``,
 ``15-metal-eco-trial.rst``, ``16-trim-trial.rst``,
-``17-release-1.1-record.rst``. From runs/11 on, every layout step ran at 4
+``17-release-1.1-record.rst``, ``18-release-1.1-release.rst``. From runs/11 on, every layout step ran at 4
 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -522,3 +522,14 @@ at 6).
      - 
      - 0
      - 5,037
+   * - 18
+     - fc5bf22 (v1.1)
+     - both
+     - make signoff RELEASE=1: SIGNOFF PASS under the release bars, record
+       17 of 17 at each level, own checks pass
+     - +13.5, +72.4
+     - 0
+     - +6.0, +10.2
+     - 
+     - 0
+     - 
