@@ -16,6 +16,12 @@ endef
 # Job file of the equivalence proof: template, stages folder of synthesis.
 EQUIVALENCE_JOB_TEMPLATE = $(ROOT)/tools/eqcheck_job.yaml
 
+# Job file of a proof between two gate netlists: template, with the boxes in in/boxes.v.
+EQUIVALENCE_NETLIST_JOB_TEMPLATE = $(ROOT)/tools/eqcheck_job_netlists.yaml
+
+# Pattern of the proof's log for a differing output: port name.
+EQUIVALENCE_DIFFERENCE = Found difference for PO: $(1) (index
+
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) -version; $(EQUIVALENCE) --version
 
 # Layout options and checks beyond OpenROAD's, which the stages from the clock tree on source.
@@ -25,4 +31,9 @@ LAYOUT_HOOKS = $(ROOT)/tools/layout_hooks.tcl
 SIMULATION = poppy
 define SIMULATE_CMD
 $(SIMULATION) sim -nospecify --top $(1) -f $(2)
+endef
+
+# Simulator of a bench run on RTL or netlists, on THREADS threads at most: top module, file list.
+define SIMULATE_BENCH_CMD
+$(SIMULATION) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
 endef
