@@ -387,13 +387,16 @@ spare-cells-doc: spare-cells
 	python3 scripts/spare_inventory.py --level zomba_lane $(LANE)/final/zomba_lane.def \
 		--level zomba_fe $(TOP)/final/zomba_fe.def --lef $(TOP_LEFS) --run "$(SPARE_RUN)" --out doc/spare_cells.rst
 
-# One case holds too few spares, the other a spare whose name gives no cluster and kind.
+# One case holds too few spares, one a spare whose name gives no cluster and kind, and one a
+# spare NAND2 that drives a register while one input is still on its cluster's tie net.
 test-spare-inventory:
 	@mkdir -p $(BUILD)/spare_test
 	@$(call expect_failure,python3 scripts/spare_inventory.py --level zomba_lane tests/cases/spare_share_low.def \
 		--lef $(CELL_LEFS) --run test --out $(BUILD)/spare_test/low.rst,$(BUILD)/spare_test/low.log,spare_share_low,^FAIL spare share zomba_lane: 0.25%)
 	@$(call expect_failure,python3 scripts/spare_inventory.py --level zomba_lane tests/cases/spare_bad_name.def \
 		--lef $(CELL_LEFS) --run test --out $(BUILD)/spare_test/name.rst,$(BUILD)/spare_test/name.log,spare_bad_name,does not follow spare_CLUSTER_KIND_INDEX)
+	@$(call expect_failure,python3 scripts/spare_inventory.py --level zomba_lane tests/cases/spare_half_wired.def \
+		--lef $(CELL_LEFS) --run test --out $(BUILD)/spare_test/half.rst,$(BUILD)/spare_test/half.log,spare_half_wired,^FAIL .*spare_g00_nand2_0 half wired: input B left on tie net spare_g00_lo_1)
 
 # HAND-OFF
 # Every view that chip integration takes, for both levels, in one folder.
