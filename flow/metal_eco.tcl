@@ -7,204 +7,299 @@ set_routing_layers -signal [lindex $layers 0] -clock [lindex $layers 1]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CHANGE LIST
-# The list sets metal_eco: net, spares (two inverters), loads (INST/PIN, all the net's cell
-# loads if empty) and, for a test only, move {cell NAME sites N}.
-source $::env(ECO_CHANGES)
-set net [$block findNet [dict get $metal_eco net]]
-if {$net eq "NULL" || [$net isSpecial]} {
-  flow_check_fail "no signal net [dict get $metal_eco net]"
+# QUERIES
+# A change list in eco/ finds its cells and nets through registers, ports and spare kinds, so
+# that it holds on any build of the same base.
+# Names are compared without the escapes that the database keeps in bus indices.
+proc eco_instance {name} {
+  foreach inst [$::block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} {
+      return [$inst getName]
+    }
+  }
+  flow_check_fail "no cell $name"
 }
-set net_name [$net getName]
 
-proc metal_eco_pin {inst io_type} {
+# A register goes by its RTL name, which synthesis extends with a type suffix ($_DFF_P_).
+proc eco_register {name} {
   set found {}
-  foreach term [$inst getITerms] {
-    set mterm [$term getMTerm]
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $io_type} {
-      lappend found $term
+  foreach inst [$::block getInsts] {
+    set cell [$inst getName]
+    if {($cell eq $name || [string first "$name\$" $cell] == 0) && [[$inst getMaster] isSequential]} {
+      lappend found $cell
     }
   }
   if {[llength $found] != 1} {
-    flow_check_fail "[$inst getName] has [llength $found] $io_type pins, not one"
+    flow_check_fail "[llength $found] registers named $name: $found"
   }
   return [lindex $found 0]
 }
 
-proc metal_eco_term_name {term} {
-  string cat [[$term getInst] getName] / [[$term getMTerm] getName]
+proc eco_term {cell pin} {
+  set inst [$::block findInst $cell]
+  set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+  if {$term eq "NULL"} {
+    flow_check_fail "no pin $cell/$pin"
+  }
+  return $term
 }
 
-proc metal_eco_point {term} {
-  set box [[$term getInst] getBBox]
-  format "(%.2f, %.2f)" [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+proc eco_net {cell pin} {
+  set net [[eco_term $cell $pin] getNet]
+  if {$net eq "NULL"} {
+    flow_check_fail "$cell/$pin is open"
+  }
+  return [$net getName]
+}
+
+proc eco_find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    flow_check_fail "no signal net $name"
+  }
+  return $net
+}
+
+proc eco_driver {name} {
+  set drivers [lmap term [[eco_find_net $name] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+  if {[llength $drivers] != 1} {
+    flow_check_fail "$name has [llength $drivers] cell drivers, not one"
+  }
+  return [lindex $drivers 0]
+}
+
+proc eco_inputs {inst} {
+  lmap term [$inst getITerms] {
+    expr {[$term isInputSignal] && [[$term getMTerm] getSigType] ne "CLOCK" ? $term : [continue]}
+  }
+}
+
+# The net into the buffer that drives an output port.
+proc eco_port_input {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    flow_check_fail "no port $port"
+  }
+  set buffer [[eco_driver [[$bterm getNet] getName]] getInst]
+  set inputs [eco_inputs $buffer]
+  if {[llength $inputs] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+    flow_check_fail "$port is not driven by a buffer"
+  }
+  return [[[lindex $inputs 0] getNet] getName]
+}
+
+# The clock net above the tree's buffers: a clock gate's output or the clock port's net.
+proc eco_clock_root {name} {
+  while {1} {
+    set net [eco_find_net $name]
+    set drivers [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+    if {[llength $drivers] != 1} {
+      return $name
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set inputs [eco_inputs $inst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [llength $inputs] != 1} {
+      return $name
+    }
+    set name [[[lindex $inputs 0] getNet] getName]
+  }
 }
 
 # SPARES
-# Each must be an unused inverter: its input on a tie-low net and its output open.
-set spares {}
-foreach name [dict get $metal_eco spares] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![string match INV* [[$inst getMaster] getName]]} {
-    flow_check_fail "$name is not an inverter of the layout"
+# A spare is free while each of its inputs lies on a tie net and its output is open. The
+# nearest free one of the kind is taken, measured from the centre of the cells it will serve;
+# a flip-flop must also hang on the given clock root.
+set ::eco_taken {}
+
+proc eco_centre {cells} {
+  set x 0.0
+  set y 0.0
+  foreach cell $cells {
+    set box [[$::block findInst $cell] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set input [metal_eco_pin $inst INPUT]
-  set output [metal_eco_pin $inst OUTPUT]
-  set tie [$input getNet]
-  set tie_drivers [lmap term [expr {$tie eq "NULL" ? {} : [$tie getITerms]}] {
-    expr {[$term isOutputSignal] ? [[$term getMTerm] getMaster] : [continue]}}]
-  if {[llength $tie_drivers] != 1 || ![string match TIELO* [[lindex $tie_drivers 0] getName]]} {
-    flow_check_fail "$name is in use: its input is not on a tie-low net"
-  }
-  if {[$output getNet] ne "NULL"} {
-    flow_check_fail "$name is in use: its output is on [[$output getNet] getName]"
-  }
-  lappend spares [dict create inst $inst input $input output $output tie $tie]
-}
-if {[llength $spares] != 2} {
-  flow_check_fail "[llength $spares] spare inverters, not two"
+  list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]
 }
 
-# LOADS
-set drivers [lmap term [$net getITerms] {
-  expr {[$term isOutputSignal] ? [metal_eco_term_name $term] : [continue]}}]
-foreach port [$net getBTerms] {
-  if {[$port getIoType] eq "INPUT"} {
-    lappend drivers [$port getName]
+proc eco_is_tie {net} {
+  if {$net eq "NULL"} {
+    return 0
   }
-}
-if {[llength $drivers] != 1} {
-  flow_check_fail "$net_name has [llength $drivers] drivers, not one"
-}
-set loads {}
-if {[llength [dict get $metal_eco loads]] == 0} {
-  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-} else {
-  foreach name [dict get $metal_eco loads] {
-    set term [$block findITerm $name]
-    if {$term eq "NULL" || [$term getNet] ne $net || ![$term isInputSignal]} {
-      flow_check_fail "$name is no load of $net_name"
-    }
-    lappend loads $term
-  }
-}
-set load_names [lmap term $loads {metal_eco_term_name $term}]
-
-# TIMING BEFORE
-# Slack through the loads, with the start's parasitics.
-foreach corner $corners {
-  read_spef -corner $corner $::env(PARASITICS_DIR)/$corner.spef
-}
-
-proc metal_eco_slack {pins corner side} {
-  set worst none
-  foreach path [find_timing_paths -path_delay $side -scenes $corner -through [get_pins $pins] \
-                  -sort_by_slack -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "none" || $slack < $worst} {
-      set worst $slack
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+      return 1
     }
   }
-  return $worst
+  return 0
 }
 
-set before [list [metal_eco_slack $load_names slow max] [metal_eco_slack $load_names fast min]]
-puts "metal eco: $net_name before the change, setup slow [lindex $before 0] ps, hold fast [lindex $before 1] ps"
+proc eco_free {inst} {
+  foreach term [$inst getITerms] {
+    set mterm [$term getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" && [$mterm getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return 0
+    }
+    if {[$term isInputSignal] && [$mterm getSigType] ne "CLOCK" && ![eco_is_tie [$term getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
 
-# CHANGE
-# The spares and their tie nets are dont_touch, which refuses every connection (ODB-0369,
-# ODB-0370), so it is lifted for the change and set again after it.
-set cells_before [eco_cells $block]
-set pins_before [eco_pins $block]
-global_route -start_incremental
+proc eco_spare {kind near {clock_root ""}} {
+  lassign [eco_centre $near] x y
+  set best ""
+  set best_distance 0
+  foreach inst [$::block getInsts] {
+    set cell [$inst getName]
+    if {![regexp "^spare_\[a-z0-9\]+_${kind}_\[0-9\]+\$" $cell] || $cell in $::eco_taken || ![eco_free $inst]} {
+      continue
+    }
+    if {$clock_root ne ""} {
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock eq "NULL" || [eco_clock_root [$clock getName]] ne $clock_root} {
+        continue
+      }
+    }
+    lassign [eco_centre [list $cell]] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_check_fail "no free spare $kind[expr {$clock_root eq {} ? {} : " on $clock_root"}]"
+  }
+  lappend ::eco_taken $best
+  lappend ::eco_log [format "spare %s, %.1f um from its loads" $best [expr {$best_distance / $::dbu}]]
+  return $best
+}
 
-set kept {}
-foreach object [concat [lmap spare $spares {dict get $spare inst}] [lmap spare $spares {dict get $spare tie}] \
-                  [lmap term $loads {$term getInst}] [list $net]] {
-  if {[$object isDoNotTouch]} {
-    $object setDoNotTouch 0
-    lappend kept $object
+# EDITS
+# Spares, their tie nets and the clock nets are dont_touch, which refuses every connection
+# (ODB-0369, ODB-0370), so it is lifted for an edit and set again after it.
+set ::eco_log {}
+
+proc eco_untouched {objects script} {
+  set kept {}
+  foreach object $objects {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend kept $object
+    }
+  }
+  uplevel 1 $script
+  foreach object $kept {
+    $object setDoNotTouch 1
   }
 }
 
-lassign $spares first second
-set first_name [[dict get $first inst] getName]
-set second_name [[dict get $second inst] getName]
-set middle [odb::dbNet_create $block ${first_name}_out]
-set out [odb::dbNet_create $block ${second_name}_out]
-if {$middle eq "NULL" || $out eq "NULL"} {
-  flow_check_fail "the nets ${first_name}_out and ${second_name}_out exist already"
+proc eco_new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    flow_check_fail "net $name exists already"
+  }
+  odb::dbNet_create $::block $name
+  return $name
 }
-foreach spare $spares {
-  [dict get $spare input] disconnect
+
+proc eco_connect {cell pin name} {
+  set term [eco_term $cell $pin]
+  set net [expr {[$::block findNet $name] eq "NULL" ? [$::block findNet [eco_new_net $name]] : [eco_find_net $name]}]
+  set old [$term getNet]
+  eco_untouched [list [$term getInst] $old $net] {
+    $term disconnect
+    $term connect $net
+  }
+  lappend ::eco_log "connect $cell/$pin: [expr {$old eq {NULL} ? {open} : [$old getName]}] -> $name"
 }
-foreach term $loads {
-  $term disconnect
-  $term connect $out
+
+# The cell takes over the net from its driver, whose output is left open.
+proc eco_drive {name cell pin} {
+  set old [eco_driver $name]
+  set old_name [[$old getInst] getName]/[[$old getMTerm] getName]
+  eco_untouched [list [$old getInst] [eco_find_net $name]] {
+    $old disconnect
+  }
+  eco_connect $cell $pin $name
+  lappend ::eco_log "open $old_name"
 }
-[dict get $first input] connect $net
-[dict get $first output] connect $middle
-[dict get $second input] connect $middle
-[dict get $second output] connect $out
-foreach object $kept {
-  $object setDoNotTouch 1
+
+# Every load of the net moves to a new net.
+proc eco_move_loads {name new_name} {
+  foreach term [[eco_find_net $name] getITerms] {
+    if {[$term isInputSignal]} {
+      eco_connect [[$term getInst] getName] [[$term getMTerm] getName] $new_name
+    }
+  }
 }
 
 # MOVED CELL
 # For the frozen check's test only: a cell trades places with the fill cell on its right, which
-# must be exactly as wide as the shift, so that the placement stays legal. Without a name, the
-# first logic cell off the changed and clock nets that has such a neighbour is taken, so that the
-# test holds on a rebuilt lane.
-set moved {}
-if {[dict exists $metal_eco move]} {
-  set move [dict get $metal_eco move]
-  set shift [expr {[dict get $move sites] * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+# must be exactly as wide as the shift, so that the placement stays legal. The first logic cell
+# off the changed and clock nets that has such a neighbour is taken, so that the test holds on a
+# rebuilt lane.
+set ::eco_moved {}
+
+proc eco_test_move {sites changed_nets} {
+  set shift [expr {$sites * [[[lindex [$::block getRows] 0] getSite] getWidth]}]
   set fillers [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     if {[string match FILLER* [[$inst getMaster] getName]] && [[$inst getMaster] getWidth] == $shift} {
       dict set fillers [$inst getLocation] $inst
     }
   }
-  set changed_nets [list $net $middle $out {*}[lmap spare $spares {dict get $spare tie}]]
-  if {[dict exists $move cell]} {
-    set candidates [list [$block findInst [dict get $move cell]]]
-  } else {
-    set candidates [$block getInsts]
-  }
-  set cell NULL
-  foreach inst $candidates {
-    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] isSequential] ||
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] isSequential] ||
         [string match spare_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
     set related 0
     foreach term [$inst getITerms] {
-      set item [$term getNet]
-      if {$item ne "NULL" && ($item in $changed_nets || [$item getSigType] eq "CLOCK")} {
+      set net [$term getNet]
+      if {$net ne "NULL" && ([$net getName] in $changed_nets || [$net getSigType] eq "CLOCK")} {
         set related 1
       }
     }
-    if {$related} {
-      continue
-    }
     lassign [$inst getLocation] x y
     set right [list [expr {$x + [[$inst getMaster] getWidth]}] $y]
-    if {[dict exists $fillers $right]} {
-      set cell $inst
+    if {!$related && [dict exists $fillers $right]} {
       set filler [dict get $fillers $right]
-      break
+      $filler setLocation $x $y
+      $inst setLocation [expr {$x + $shift}] $y
+      set ::eco_moved [list [$inst getName] [$filler getName]]
+      return
     }
   }
-  if {$cell eq "NULL"} {
-    flow_check_fail "no cell to move with a fill cell [expr {double($shift) / $dbu}] um wide on its right"
-  }
-  $filler setLocation $x $y
-  $cell setLocation [expr {$x + $shift}] $y
-  set moved [list [$cell getName] [$filler getName]]
+  flow_check_fail "no cell to move with a fill cell [expr {double($shift) / $::dbu}] um wide on its right"
 }
 
-# WIRES OF CHANGED NETS
+# CHANGE
+# The change list edits the start's connections; new cells and moves are refused below.
+foreach corner $corners {
+  read_spef -corner $corner $::env(PARASITICS_DIR)/$corner.spef
+}
+set cells_before [eco_cells $block]
+set pins_before [eco_pins $block]
+global_route -start_incremental
+set metal_eco_report {}
+source $::env(ECO_CHANGES)
+
+set cells_after [eco_cells $block]
+if {[dict size $cells_after] != [dict size $cells_before]} {
+  flow_check_fail "the change added or removed cells"
+}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name] || ([dict get $cells_before $name] ne $cell && $name ni $::eco_moved)} {
+    flow_check_fail "the change moved, resized or renamed $name"
+  }
+}
+
+# ROUTING OF CHANGED NETS
 # A pin without an access point stops the router (DRT-1231), also on nets that the change did
 # not touch. The wires of those nets are destroyed too and the route is run again.
 set pins_after [eco_pins $block]
@@ -252,6 +347,7 @@ if {$violations > 0 || $faults > 0} {
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog $stage_dir/$design.v
+write_sdc $stage_dir/$design.sdc
 
 # PARASITICS AND TIMING
 foreach corner $corners {
@@ -267,22 +363,27 @@ foreach corner $corners {
   }
 }
 flow_stage_report $stage_dir metal_eco
-set after [list [metal_eco_slack $load_names slow max] [metal_eco_slack $load_names fast min]]
-set through [list [metal_eco_term_name [dict get $first output]] [metal_eco_term_name [dict get $second output]]]
-report_checks -path_delay max -scenes slow -through [get_pins $through] -format full_clock_expanded \
-  > $stage_dir/metal_eco.change_setup.rpt
-report_checks -path_delay min -scenes fast -through [get_pins $through] -format full_clock_expanded \
-  > $stage_dir/metal_eco.change_hold.rpt
 
-set lines {}
-lappend lines "change: $net_name from [lindex $drivers 0] through $first_name\
-  [metal_eco_point [dict get $first output]] and $second_name [metal_eco_point [dict get $second output]]\
-  to [llength $loads] loads: [join $load_names {, }]"
-lappend lines "load points: [join [lmap term $loads {metal_eco_point $term}] {, }]"
-lappend lines "moved cells: [expr {[llength $moved] ? [join $moved {, }] : {none}}]"
+# The change's own paths: every output pin that the change list drives.
+set changed_pins {}
+foreach name $touched {
+  set net [$block findNet $name]
+  foreach term [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+    if {[$term isOutputSignal] && [[$term getInst] getName] in $::eco_taken} {
+      lappend changed_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+  }
+}
+if {[llength $changed_pins] > 0} {
+  report_checks -path_delay max -scenes slow -through [get_pins $changed_pins] -group_path_count 5 \
+    -format full_clock_expanded > $stage_dir/metal_eco.change_setup.rpt
+  report_checks -path_delay min -scenes fast -through [get_pins $changed_pins] -group_path_count 5 \
+    -format full_clock_expanded > $stage_dir/metal_eco.change_hold.rpt
+}
+
+set lines $::eco_log
+lappend lines "moved cells: [expr {[llength $::eco_moved] ? [join $::eco_moved {, }] : {none}}]"
 lappend lines "nets with new connections: [join $touched {, }]"
-lappend lines [format "through the change: setup slow %.1f ps before, %.1f ps after; hold fast %.1f ps before,\
-  %.1f ps after" [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
 lappend lines "drc $violations wiring_faults $faults"
 set channel [open $stage_dir/metal_eco.figures.rpt a]
 foreach line $lines {
