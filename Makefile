@@ -5,7 +5,7 @@ THREADS ?= 4
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help ci model-test check-cases bench-signoff handoff signoff lane-synth lane-floorplan lane-place lane-abstract lane-equivalence lane-early \
+.PHONY: FORCE help ci model-test check-cases bench-signoff handoff handoff-base signoff signoff-base lane-synth lane-floorplan lane-place lane-abstract lane-equivalence lane-early \
 	top-synth top-floorplan top-place top-early check-floorplan test-check-floorplan \
 	test-flow-checks lane-scan-shift test-scan-shift top-scan-shift test-top-scan-shift ci-flow clean-lane clean-top \
 	lane-cts lane-route lane-final lane-gds lane-views top-cts top-route top-eco top-trim top-final top-gds top-views top-picture
@@ -17,7 +17,8 @@ help:
 	@echo "         top-scan-shift test-top-scan-shift"
 	@echo "         lane-cts lane-route lane-final lane-gds lane-views"
 	@echo "         top-cts top-route top-eco top-trim top-final top-gds top-views"
-	@echo "         spare-cells spare-cells-doc handoff signoff"
+	@echo "         spare-cells spare-cells-doc handoff signoff handoff-base signoff-base"
+	@echo "         rev1-sources rev1-synth rev1-lane rev1-top rev1-layout rev1-own-checks"
 	@echo "         top-trim-trial lane-metal-eco-trial test-lane-metal-eco-moved mutant-proofs"
 
 # PLATFORM
@@ -367,15 +368,11 @@ top-final: $(TOP)/final/zomba_fe.odb
 top-gds: $(TOP)/final/zomba_fe.gds
 top-views: $(TOP)/views/zomba_fe.lef
 
-# PICTURE
-# The README's picture of the routed top, drawn from the final DEF and committed with it.
-top-picture: $(TOP)/final/zomba_fe.odb
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(TOP)/final/zomba_fe.def \
-		-rd lefs="$(TOP_LEFS)" -rd out=$(ROOT)/doc/images/zomba_fe_routed.png -rd width=900
 
 # SPARE CELLS
 # The inventory of both routed levels, which fails where a level's spares leave 1% to 2% of
-# its standard-cell area. make spare-cells-doc RUN="..." copies it to doc/ for a recorded run.
+# its standard-cell area. make spare-cells-doc SPARE_RUN="..." writes that of the delivered
+# levels of release 1.1.1 to doc/ for a recorded run.
 SPARE_RUN ?= this build
 $(BUILD)/spare_cells.rst: $(LANE)/final/zomba_lane.odb $(TOP)/final/zomba_fe.odb scripts/spare_inventory.py
 	python3 scripts/spare_inventory.py --level zomba_lane $(LANE)/final/zomba_lane.def \
@@ -383,9 +380,6 @@ $(BUILD)/spare_cells.rst: $(LANE)/final/zomba_lane.odb $(TOP)/final/zomba_fe.odb
 
 .PHONY: spare-cells spare-cells-doc test-spare-inventory
 spare-cells: $(BUILD)/spare_cells.rst
-spare-cells-doc: spare-cells
-	python3 scripts/spare_inventory.py --level zomba_lane $(LANE)/final/zomba_lane.def \
-		--level zomba_fe $(TOP)/final/zomba_fe.def --lef $(TOP_LEFS) --run "$(SPARE_RUN)" --out doc/spare_cells.rst
 
 # One case holds too few spares, one a spare whose name gives no cluster and kind, and one a
 # spare NAND2 that drives a register while one input is still on its cluster's tie net.
@@ -399,20 +393,23 @@ test-spare-inventory:
 		--lef $(CELL_LEFS) --run test --out $(BUILD)/spare_test/half.rst,$(BUILD)/spare_test/half.log,spare_half_wired,^FAIL .*spare_g00_nand2_0 half wired: input B left on tie net spare_g00_lo_1)
 
 # HAND-OFF
-# Every view that chip integration takes, for both levels, in one folder.
+# Every view that chip integration takes, for both levels, in one folder. make handoff gathers
+# the delivered levels of release 1.1.1 (flow/rev1.mk), make handoff-base those of release 1.1.
 HANDOFF := $(BUILD)/handoff
+
+# $(1) level, $(2) build folder that holds the level
 handoff_level = mkdir -p $(HANDOFF)/$(1) && \
-	cp $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v \
-		$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib \
-		$(BUILD)/$(1)/views/$(1)_ff.lib $(HANDOFF)/$(1)/ && \
-	cp $(BUILD)/$(1)/final/slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef && \
-	cp $(BUILD)/$(1)/final/fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef && \
+	cp $(2)/$(1)/final/$(1).odb $(2)/$(1)/final/$(1).gds $(2)/$(1)/final/$(1).v \
+		$(2)/$(1)/views/$(1).lef $(2)/$(1)/views/$(1)_ss.lib $(2)/$(1)/views/$(1)_tt.lib \
+		$(2)/$(1)/views/$(1)_ff.lib $(HANDOFF)/$(1)/ && \
+	cp $(2)/$(1)/final/slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef && \
+	cp $(2)/$(1)/final/fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef && \
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 
-handoff: lane-gds lane-views top-gds top-views spare-cells
+handoff-base: lane-gds lane-views top-gds top-views spare-cells
 	rm -rf $(HANDOFF)
-	$(call handoff_level,zomba_lane)
-	$(call handoff_level,zomba_fe)
+	$(call handoff_level,zomba_lane,$(BUILD))
+	$(call handoff_level,zomba_fe,$(BUILD))
 	cp doc/skew_schedule.rst $(HANDOFF)/
 	cp $(BUILD)/spare_cells.rst $(HANDOFF)/
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.txt
@@ -432,7 +429,8 @@ test-handoff-manifest:
 # Both levels from their sources to GDS, the sign-off command on each, lane first, then the
 # project's own checks. Every step runs; the target fails if any of them failed. RECORD=1
 # rewrites runs/signoff.csv from the run; otherwise the run is compared with it. RELEASE=1
-# applies the release bars, under which no item may be open.
+# applies the release bars, under which no item may be open. make signoff signs off the
+# delivered levels of release 1.1.1 (flow/rev1.mk); make signoff-base the base of release 1.1.
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 
@@ -441,7 +439,7 @@ SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 # -n, so the sub-make is called as OWN_CHECKS_MAKE, and make -n signoff only lists the steps.
 OWN_CHECKS_MAKE = $(MAKE) -k
 
-signoff: handoff
+signoff-base: handoff-base
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/zomba_lane.toml -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_lane >> $(SIGNOFF_FAILED)
 	signoff run signoff/zomba_fe.toml -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_fe >> $(SIGNOFF_FAILED)
@@ -512,7 +510,8 @@ test-flow-checks: $(LANE)/floorplan/zomba_lane.odb
 
 # SCAN SHIFT
 # A random pattern is shifted through every chain of the placed lane, with the kit's cell models.
-scan_shift_files = python3 scripts/scan_shift.py --netlist $(LANE)/place/zomba_lane.v \
+LANE_SCAN_NETLIST ?= $(LANE)/place/zomba_lane.v
+scan_shift_files = python3 scripts/scan_shift.py --netlist $(LANE_SCAN_NETLIST) \
 	--chains $(LANE)/place/scan_chains.rpt --models $(PLATFORM_DIR)/verilog/stdcell --module zomba_lane --out $(1) $(2)
 
 lane-scan-shift: $(LANE)/place/zomba_lane.odb
@@ -567,7 +566,8 @@ bench-signoff:
 
 # CI
 ci: model-test check-cases bench-assertions test-bench-assertions test-handoff-manifest test-skew-schedule-doc \
-	test-spare-inventory mutant-proof-top_012_in_top test-mutant-proofs bench-signoff ci-flow
+	test-spare-inventory mutant-proof-top_012_in_top test-mutant-proofs bench-signoff rev1-model-test rev1-check-cases \
+	rev1-case-rtl test-rev1-case-on-base rev1-bench ci-flow
 
 ci-flow:
 	$(MAKE) lane-place test-flow-checks lane-equivalence check-floorplan test-check-floorplan \
@@ -584,3 +584,6 @@ clean-top:
 	rm -rf $(TOP)
 
 include flow/checks.mk
+include flow/rev1.mk
+include flow/rev1_equiv.mk
+include flow/rev1_bench.mk

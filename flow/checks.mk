@@ -86,7 +86,7 @@ XCHECK_SOURCES = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildca
 
 # $(1) sources, $(2) folder
 define reset_unknowns
-mkdir -p $(2) && printf '%s\n' $(addprefix $(ROOT)/,$(1)) > $(2)/files.f && \
+mkdir -p $(2) && printf '%s\n' $(abspath $(1)) > $(2)/files.f && \
 cd $(2) && $(call SIMULATE_CMD,zomba_fe_xcheck_tb,files.f) > sim.log 2>&1; \
 status=$$?; grep -h "XCHECK\|unknown at" $(2)/sim.log; \
 [ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(2)/sim.log
