@@ -10,7 +10,8 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``09-signoff-excerpts.rst``, ``10-mutants.rst``, ``11-closure-layout.rst``,
 ``12-clean-signoff.rst``, ``13-release.rst``, ``14-mutant-proofs.rst``,
 ``15-metal-eco-trial.rst``, ``16-trim-trial.rst``,
-``17-release-1.1-record.rst``, ``18-release-1.1-release.rst``. From runs/11 on, every layout step ran at 4
+``17-release-1.1-record.rst``, ``18-release-1.1-release.rst``,
+``19-lane-mutants-94-96.rst``. From runs/11 on, every layout step ran at 4
 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -532,4 +533,16 @@ at 6).
      - +6.0, +10.2
      - 
      - 0
+     - 
+   * - 19
+     - 9677297 (RTL of 24220ab)
+     - lane
+     - lane mutants 94 and 96 replayed with the bench's resets: 96 reachable
+       and killed by a reset_core case of the metal revision 1 patch, 94
+       unreachable (strobe interval), still argued
+     - 
+     - 
+     - 
+     - 
+     - 
      - 
