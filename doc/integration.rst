@@ -504,7 +504,16 @@ database, with base layers kept. The layout flow's ``flow/metal_eco.tcl``
 is the start of that stage. The ID register's bits 7:0 are the metal
 revision, one tie cell a bit beside the host interface's spares, and a
 metal-only change sets them through a spare inverter, so that software
-reads which metal revision it runs on. Release 1.1 reads 0x5A4F_1100.
+reads which metal revision it runs on.
+
+Release 1.1.1 is metal revision 1 on the base layers of release 1.1 and
+reads 0x5A4F_1101 (release 1.1 reads 0x5A4F_1100). It changes one rule. A
+saturated output sample sets SATURATE only if it is written into the output
+FIFO, and a dropped one sets OVERFLOW alone, where release 1.1 set both.
+Host software reads ID bits 7:0 to learn which rule holds (interface
+document, section 'Metal revision'). The change takes two NOR2, one NAND2
+and one flip-flop from the spares near each lane's output FIFO, and one
+inverter from the host interface's spares for bit 0 of the revision.
 
 Test
 ----
@@ -588,6 +597,8 @@ odd.
 * ``scan_mode`` is static during test. The block is reset once before test.
 * The reset synchronizers, the clock controllers and the first stages of the
   synchronizers are not scanned, and the memories are not in the chains.
+  Nor is each lane's ``stat_clamp`` register of metal revision 1, which is
+  built from a spare flip-flop.
 
 Path latency
 ------------
@@ -637,7 +648,8 @@ The block expects the following of the sample router.
   samples.
 * It takes output samples at least as fast as they are written, one per
   period for each enabled carrier. An output FIFO holds eight, and a sample
-  that finds it full is dropped and flagged in OVERFLOW.
+  that finds it full is dropped and flagged in OVERFLOW alone, never in
+  SATURATE.
 * It drives ``timebase_strobe`` from a register on the chip's ``clk_core``
   tree, as one rising edge per sample period, on average every 18.31 cycles
   and never fewer than 17 cycles after the last. The strobe must be low for

@@ -155,9 +155,13 @@ for the next one, and a testbench must accept either. The exact rule is in
 the specification, section 'Sample numbering'.
 
 An enabled carrier writes one output sample for each period into its output
-FIFO. A sample that finds that FIFO full is dropped and sets the carrier's bit
-in OVERFLOW. The samples already in the FIFO are kept. A sample that saturated
-in the final rounding sets its bit in SATURATE.
+FIFO. A sample that saturated in the final rounding and is written into the
+FIFO sets the carrier's bit in SATURATE. A sample that finds the FIFO full is
+dropped and sets the carrier's bit in OVERFLOW alone, saturated or not, and
+the samples already in the FIFO are kept. SATURATE therefore counts only
+samples that the stream carries, and the host can tell a clipped output from
+a lost one. This is the rule of metal revision 1 (release 1.1.1). Release 1.1
+also set SATURATE for a dropped sample (see 'Metal revision').
 
 Timebase strobe
 ---------------
@@ -226,9 +230,9 @@ names the reset that sets the field.
      - ID
      - 7:0
      - R
-     - 0x00
+     - 0x01
      -
-     - metal revision, 0 in release 1.1; a metal-only change sets it
+     - metal revision, 1 in release 1.1.1 and 0 in release 1.1
    * - 0x004
      - CTRL
      - 0
@@ -278,14 +282,16 @@ names the reset that sets the field.
      - R/W1C, core
      - 0
      - ``rst_core_n``
-     - sticky, carrier k dropped an output sample on a full FIFO
+     - sticky, carrier k dropped an output sample on a full FIFO, saturated
+       or not
    * - 0x014
      - SATURATE
      - 7:0
      - R/W1C, core
      - 0
      - ``rst_core_n``
-     - sticky, carrier k saturated an output sample
+     - sticky, carrier k wrote a saturated output sample into its output
+       FIFO
    * - 0x018
      - CLAMP
      - 15:0
@@ -346,6 +352,29 @@ After ``rst_core_n`` alone, the staged values are kept while the active
 configuration is cleared, so the next commit applies them.
 
 The path table is not reset. After power-up both pages hold unknown values.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+ID bits 7:0 give the metal revision on the base layers of release 1.1.
+Software reads them to learn which SATURATE rule holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - SATURATE rule
+   * - 1 (release 1.1.1)
+     - 0x5A4F_1101
+     - Set only by a saturated sample that is written into the output FIFO.
+       A dropped sample sets OVERFLOW alone.
+   * - 0 (release 1.1)
+     - 0x5A4F_1100
+     - Set by every saturated sample, also by one that is dropped on a full
+       FIFO, which then sets OVERFLOW and SATURATE together.
+
+OVERFLOW follows the same rule in both revisions.
 
 Path-table fields
 ~~~~~~~~~~~~~~~~~
@@ -535,7 +564,8 @@ Where requests meet
      - Dropped when it arrives, as in Sample streams.
    * - new output sample and a full FIFO
      - output FIFO
-     - The new sample is dropped and OVERFLOW set.
+     - The new sample is dropped and OVERFLOW set. SATURATE is not set, even
+       for a saturated sample.
    * - word 1 write after a word 0 of another field
      - word 0 holding register
      - The field of word 1 is written with the held word 0.
@@ -597,7 +627,9 @@ for debugging.
      - 1, 1
      - out
      - clk_core
-     - one-cycle pulses, output sample dropped, output sample saturated
+     - one-cycle pulses 20 cycles after the ``rec_last`` record, for an
+       output sample dropped on a full FIFO and for a saturated output
+       sample written into it
    * - ``iq_out_valid``, ``iq_out_data``
      - 1, 32
      - out
@@ -631,6 +663,10 @@ from a lane register.
 * ``cfg_enable`` and ``cfg_freq`` change only at an accepted strobe, before
   the period's first record. The lane processes a period when
   ``cfg_enable`` is 1 as its ``rec_first`` record arrives.
-* ``stat_clamp`` and ``stat_overflow`` pulse for one cycle for each
-  saturated or dropped output sample.
+* ``stat_overflow`` pulses for one cycle for each output sample dropped on
+  a full FIFO, and ``stat_clamp`` for each saturated output sample written
+  into the FIFO. Both pulse 20 cycles after the period's ``rec_last``
+  record, and never in the same cycle. In release 1.1 ``stat_clamp``
+  pulsed one cycle earlier, 19 cycles after that record, for every
+  saturated sample, written or dropped.
 * The output stream follows the same rules as the top's streams.

@@ -214,7 +214,8 @@ Filter and path sum (lane ``fd_filter``, ``path_mac``)
 3. Path sum: on the record with ``rec_first`` the sum is p, otherwise the sum
    plus p, 40 bits.
 4. After the record with ``rec_last``: y = (sum + 2^13) >> 14, saturated to
-   s16. Saturation sets the lane's ``stat_clamp`` pulse.
+   s16. A sample in which I or Q saturates sets SATURATE if it is written
+   into the output FIFO (see 'Output FIFO').
 
 Output sample n of an enabled carrier is y for period n.
 
@@ -278,7 +279,7 @@ path p (0 to 15).
    * - 42
      - rounding register of the lane
    * - 43
-     - output FIFO write
+     - output FIFO write, ``stat_overflow`` or ``stat_clamp``
 
 The exact count from the history read-address register to the path-sum
 register is 10 cycles (at most 12 is allowed): address register (0), per-carrier
@@ -345,8 +346,9 @@ the bank outputs, and every lane output comes from a lane register.
    * - ``stat_overflow``, ``stat_clamp``
      - out
      - clk_core
-     - one-cycle pulses: an output sample dropped on a full FIFO, an output
-       sample saturated
+     - one-cycle pulses for an output sample dropped on a full FIFO and
+       for a saturated output sample written into it. Both come 20 cycles
+       after the ``rec_last`` record (offset 43), never together.
    * - ``iq_out_valid``, ``iq_out_ready``, ``iq_out_data[31:0]``
      - out, in, out
      - smp_clk
@@ -366,8 +368,43 @@ the carrier is enabled, a period is still in the pipeline (up to 20 cycles
 after its last record) or a reset of the core logic or the output FIFO's
 core side is active. The output FIFO
 has 8 entries ahead of the stream's output register, so a stalled stream
-holds 9 samples. A sample that finds the FIFO full is dropped and pulses
-``stat_overflow``.
+holds 9 samples.
+
+Output FIFO
+~~~~~~~~~~~
+
+The core side of the output FIFO registers the rounded sample and its flags
+on the lane's gated ``clk_core`` branch. Every register below but
+``sample_q`` is reset by the FIFO's core-side run flag (``fifo_core_run``,
+which is ``rst_fifo_core_n`` inside ``output_fifo``). The offsets are those
+of 'Timing of a period'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state
+     - Offset
+   * - ``write_q``, ``sample_q``
+     - ``sum_done & write_allowed``, the rounded sample
+     - 42
+   * - ``clamp_q``
+     - ``sum_done & write_allowed & (result_i[16] | result_q[16])``
+     - 42
+   * - ``stat_overflow``
+     - ``write_q & full``
+     - 43
+   * - ``stat_clamp``
+     - ``write_q & !full & clamp_q``
+     - 43
+
+A sample is written at the edge after ``write_q`` rises if the FIFO is not
+full. Otherwise it is dropped and pulses ``stat_overflow`` alone, saturated
+or not, so a lane never pulses both flags for one sample and the host can
+tell a clipped output from a lost one. This rule holds from metal revision 1
+(release 1.1.1). In release 1.1 the register now named ``clamp_q`` drove the
+``stat_clamp`` port directly, one cycle after ``sum_done`` and ahead of the
+full check, so a dropped saturated sample pulsed both flags.
 
 Top ports
 ---------
@@ -440,7 +477,7 @@ resource while the core domain is in reset gets ERROR.
    * - 0x000
      - ID
      - R
-     - bits 31:8 0x5A4F_11, bits 7:0 metal revision (see below)
+     - 0x5A4F_1101, bits 7:0 the metal revision (see below)
    * - 0x004
      - CTRL
      - R/W
@@ -461,7 +498,8 @@ resource while the core domain is in reset gets ERROR.
    * - 0x014
      - SATURATE
      - R/W1C (core)
-     - bits 7:0 sticky output saturation per carrier
+     - bits 7:0 sticky per carrier, a saturated output sample was written
+       into the output FIFO
    * - 0x018
      - CLAMP
      - R/W1C (core)
@@ -507,7 +545,11 @@ The ID register names the device (0x5A4F in bits 31:16), the base-layer
 release (bits 15:8, in binary-coded decimal) and the metal revision (bits
 7:0). Each bit of the metal revision comes from a tie cell of its own, placed
 beside the host interface's spare cells, so that a metal-only change can
-invert any bit through a spare inverter. Each release reads:
+invert any bit through a spare inverter. Metal revision 1 does this for bit
+0: the bit's tie-low cell drives a spare inverter beside it, and the
+inverter drives the bit's loads. Software reads bits 7:0 to learn which
+SATURATE rule holds, 0x00 for the rule of release 1.1 and 0x01 for that of
+release 1.1.1 (see 'Output FIFO'). Each release reads:
 
 .. list-table::
    :header-rows: 1
@@ -521,9 +563,13 @@ invert any bit through a spare inverter. Each release reads:
    * - 1.1
      - 0x5A4F_1100
      - base layers of 1.1, metal revision 0
-   * - metal-only change n on 1.1
+   * - 1.1.1
+     - 0x5A4F_1101
+     - base layers of 1.1, metal revision 1, SATURATE only for written
+       samples
+   * - later metal-only change n on 1.1
      - 0x5A4F_11nn
-     - the change sets the revision to n (1 to 255)
+     - the change sets the revision to n (2 to 255)
 
 Commit
 ~~~~~~
@@ -617,6 +663,9 @@ ports carry ``scan_clk``.
 Scan chains 2k and 2k+1 at the top run through lane k's two chains, and
 chains 16 and 17 hold the top's own flip-flops. Reset synchronizers, the
 clock controllers and the first stages of synchronizers are not scanned.
+Spare flip-flops join no chain, so the ``stat_clamp`` register that metal
+revision 1 builds in each lane from a spare is not scanned either.
+``clamp_q`` is the 1.1 register under a new name and stays on its chain.
 
 Floorplan
 ---------
@@ -785,6 +834,15 @@ from a leaf, which moves that leaf's skew and load, and the tree can't be
 rebalanced in metal. The cost is the clock pin load of 72 flops in the lane
 and 96 at the top. The flops are kept from repair only once the tree is
 built, because the tree builder refuses a kept sink.
+
+Metal revision 1 (release 1.1.1) uses spares of both levels. In each lane it
+takes two NOR2, one NAND2 and one ``DFFHQNx1`` from the clusters nearest the
+output FIFO, the flip-flop on the gated ``clk_core`` branch, and builds the
+new ``stat_clamp`` register of 'Output FIFO'. The spare flip-flop has no
+reset and only a QN output, so ``fifo_core_run`` enters its next-state logic
+as one more term, and its D takes the complement of the next state. At the
+top, bit 0's tie-low cell of the metal revision drives one spare inverter
+beside the revision ties (see 'Register map').
 
 doc/spare_cells.rst is generated from the routed levels by
 scripts/spare_inventory.py (``make spare-cells``). It lists each cluster's
