@@ -388,23 +388,25 @@ of 'Timing of a period'.
    * - ``write_q``, ``sample_q``
      - ``sum_done & write_allowed``, the rounded sample
      - 42
-   * - ``clamp_q``
+   * - ``stat_clamp``
      - ``sum_done & write_allowed & (result_i[16] | result_q[16])``
      - 42
    * - ``stat_overflow``
      - ``write_q & full``
      - 43
-   * - ``stat_clamp``
-     - ``write_q & !full & clamp_q``
+   * - ``clamp_written``
+     - ``write_q & !full & stat_clamp``
      - 43
 
 A sample is written at the edge after ``write_q`` rises if the FIFO is not
 full. Otherwise it is dropped and pulses ``stat_overflow`` alone, saturated
 or not, so a lane never pulses both flags for one sample and the host can
 tell a clipped output from a lost one. This rule holds from metal revision 1
-(release 1.1.1). In release 1.1 the register now named ``clamp_q`` drove the
-``stat_clamp`` port directly, one cycle after ``sum_done`` and ahead of the
-full check, so a dropped saturated sample pulsed both flags.
+(release 1.1.1). ``clamp_written`` drives the lane's ``stat_clamp`` port.
+In release 1.1 the register ``stat_clamp`` drove that port directly, one
+cycle after ``sum_done`` and ahead of the full check, so a dropped saturated
+sample pulsed both flags. The register keeps its name in revision 1, because
+the change is made in metal and the layout's registers keep theirs.
 
 Top ports
 ---------
@@ -663,9 +665,9 @@ ports carry ``scan_clk``.
 Scan chains 2k and 2k+1 at the top run through lane k's two chains, and
 chains 16 and 17 hold the top's own flip-flops. Reset synchronizers, the
 clock controllers and the first stages of synchronizers are not scanned.
-Spare flip-flops join no chain, so the ``stat_clamp`` register that metal
-revision 1 builds in each lane from a spare is not scanned either.
-``clamp_q`` is the 1.1 register under a new name and stays on its chain.
+Spare flip-flops join no chain, so the ``clamp_written`` register that
+metal revision 1 builds in each lane from a spare is not scanned either. The
+1.1 register ``stat_clamp`` stays on its chain.
 
 Floorplan
 ---------
@@ -836,18 +838,23 @@ and 96 at the top. The flops are kept from repair only once the tree is
 built, because the tree builder refuses a kept sink.
 
 Metal revision 1 (release 1.1.1) uses spares of both levels. In each lane it
-takes two NOR2, one NAND2 and one ``DFFHQNx1`` from the clusters nearest the
-output FIFO, the flip-flop on the gated ``clk_core`` branch, and builds the
-new ``stat_clamp`` register of 'Output FIFO'. The spare flip-flop has no
-reset and only a QN output, so ``fifo_core_run`` enters its next-state logic
-as one more term, and its D takes the complement of the next state. At the
+takes two NOR2, one NAND2, one inverter and one ``DFFHQNx1`` from the
+cluster nearest the output FIFO, the flip-flop on the gated ``clk_core``
+branch, and builds the ``clamp_written`` register of 'Output FIFO'. The spare
+flip-flop has no reset, so ``fifo_core_run`` enters its next-state logic as
+one more term. It has only a QN output, which takes over the inverter that
+led from ``stat_clamp`` to the port's buffer. At the
 top, bit 0's tie-low cell of the metal revision drives one spare inverter
 beside the revision ties (see 'Register map').
 
-doc/spare_cells.rst is generated from the routed levels by
-scripts/spare_inventory.py (``make spare-cells``). It lists each cluster's
-place, cells and clock net and the totals by cell type, and fails if a
-level's spares fall outside 1% to 2% of its standard-cell area.
+doc/spare_cells.rst is generated from the delivered routed levels by
+scripts/spare_inventory.py (``make spare-cells-doc``). It lists each
+cluster's place, cells and clock net, the totals by cell type with the
+spares used and those still free, and the nets on each used spare. A spare
+is free while its inputs lie on tie nets and its output is open, the rule by
+which the metal-only stage picks one. The inventory fails if a level's
+spares, used or free, fall outside 1% to 2% of its standard-cell area, or if
+a spare is only partly wired.
 
 Clock tree and skew schedule
 ----------------------------

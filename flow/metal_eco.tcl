@@ -88,6 +88,29 @@ proc eco_port_input {port} {
   return [[[lindex $inputs 0] getNet] getName]
 }
 
+# The pin that starts a register's path to an output port: the path runs from the register's
+# output through buffers and inverters alone to the port's buffer.
+proc eco_port_path {port register} {
+  set name [eco_port_input $port]
+  set load {}
+  while {1} {
+    set driver [eco_driver $name]
+    set inst [$driver getInst]
+    if {[$inst getName] eq $register} {
+      if {$load eq ""} {
+        flow_check_fail "$register drives the buffer of $port itself"
+      }
+      return $load
+    }
+    set inputs [eco_inputs $inst]
+    if {[llength $inputs] != 1 || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      flow_check_fail "the path from $register to $port passes [$inst getName], not a buffer or inverter"
+    }
+    set load [list [$inst getName] [[[lindex $inputs 0] getMTerm] getName]]
+    set name [[[lindex $inputs 0] getNet] getName]
+  }
+}
+
 # The clock net above the tree's buffers: a clock gate's output or the clock port's net.
 proc eco_clock_root {name} {
   while {1} {

@@ -114,12 +114,15 @@ $(REV1_LANE)/views/zomba_lane.lef: $(REV1_LANE)/final/zomba_lane.odb flow/views.
 			$(LAYOUT_CMD) -log $(REV1_LANE)/views/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
-# The lane's abstract must not move with a metal-only change: its LEF is compared with the
+# A level's abstract must not move with a metal-only change: its LEF is compared with the
 # base's, line by line.
-$(REV1_LANE)/views/lef.diff: $(REV1_LANE)/views/zomba_lane.lef $(LANE)/views/zomba_lane.lef
-	diff $(LANE)/views/zomba_lane.lef $(REV1_LANE)/views/zomba_lane.lef > $@.new; status=$$?; \
-	if [ $$status -gt 1 ]; then exit 1; fi; mv $@.new $@
-	@if [ -s $@ ]; then echo "lane LEF differs from the base:"; cat $@; exit 1; else echo "lane LEF equals the base's"; fi
+define rev1_lef_diff
+$(REV1)/$(1)/views/lef.diff: $(REV1)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).lef
+	diff $(BUILD)/$(1)/views/$(1).lef $(REV1)/$(1)/views/$(1).lef > $$@.new; status=$$$$?; \
+	if [ $$$$status -gt 1 ]; then exit 1; fi; mv $$@.new $$@
+	@if [ -s $$@ ]; then echo "$(1) LEF differs from the base:"; cat $$@; exit 1; else echo "$(1) LEF equals the base's"; fi
+endef
+$(foreach level,zomba_lane zomba_fe,$(eval $(call rev1_lef_diff,$(level))))
 
 # The changed top reads the changed lane's views; its own layout is the base's with the ID's
 # revision bit rewired.
@@ -155,7 +158,7 @@ $(REV1_TOP)/views/zomba_fe.lef: $(REV1_TOP)/final/zomba_fe.odb flow/views.tcl
 
 .PHONY: rev1-lane rev1-top rev1-layout
 rev1-lane: $(REV1_LANE)/final/zomba_lane.gds $(REV1_LANE)/views/lef.diff
-rev1-top: $(REV1_TOP)/final/zomba_fe.gds $(REV1_TOP)/views/zomba_fe.lef
+rev1-top: $(REV1_TOP)/final/zomba_fe.gds $(REV1_TOP)/views/lef.diff
 rev1-layout: rev1-lane rev1-top
 
 # PICTURE
@@ -204,6 +207,7 @@ handoff: rev1-layout $(REV1)/spare_cells.rst
 	$(call handoff_level,zomba_lane,$(REV1))
 	$(call handoff_level,zomba_fe,$(REV1))
 	cp $(REV1_LANE)/views/lef.diff $(HANDOFF)/zomba_lane/lef_against_1.1.diff
+	cp $(REV1_TOP)/views/lef.diff $(HANDOFF)/zomba_fe/lef_against_1.1.diff
 	cp doc/skew_schedule.rst $(HANDOFF)/
 	cp $(REV1)/spare_cells.rst $(HANDOFF)/
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.txt

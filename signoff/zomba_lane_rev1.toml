@@ -30,3 +30,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The new flag register is a spare flip-flop wired in metal, which keeps the spare's instance
+# name, so the RTL check cannot pair it by name and what it feeds rests on the random runs.
+# equiv proves it against the patched synthesis, with registers matched by function.
+[[retimed]]
+registers = ["u_output_fifo.clamp_written"]
+reason = "metal revision 1 builds clamp_written from a spare flip-flop, which keeps its spare instance name"
