@@ -206,8 +206,6 @@ handoff: rev1-layout $(REV1)/spare_cells.rst
 	rm -rf $(HANDOFF)
 	$(call handoff_level,zomba_lane,$(REV1))
 	$(call handoff_level,zomba_fe,$(REV1))
-	cp $(REV1_LANE)/views/lef.diff $(HANDOFF)/zomba_lane/lef_against_1.1.diff
-	cp $(REV1_TOP)/views/lef.diff $(HANDOFF)/zomba_fe/lef_against_1.1.diff
 	cp doc/skew_schedule.rst $(HANDOFF)/
 	cp $(REV1)/spare_cells.rst $(HANDOFF)/
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.txt
