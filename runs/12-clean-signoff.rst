@@ -9,7 +9,7 @@ command on the lane (13 minutes) and on the top (40 minutes), and the own
 checks. The layout program ran at 4 threads and the sign-off command at 4
 cores. It exited 0 with::
 
-   PASS hand-off manifest: 23 files, commit 464a012 (clean), /work/clean1/build/handoff/manifest.txt
+   PASS hand-off manifest: 23 files, commit 464a012 (clean), build/handoff/manifest.txt
    sign-off passed: zomba_lane, zomba_fe and the own checks
 
 An earlier attempt on commit 657940d was stopped by hand during the top's

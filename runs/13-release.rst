@@ -12,7 +12,7 @@ in documents and run records.
 
 The run exited 0 with::
 
-   PASS hand-off manifest: 23 files, commit 717fc40 (clean), /work/clean2/build/handoff/manifest.txt
+   PASS hand-off manifest: 23 files, commit 717fc40 (clean), build/handoff/manifest.txt
    sign-off passed: zomba_lane, zomba_fe and the own checks
 
 Sign-off command

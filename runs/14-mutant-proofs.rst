@@ -4,10 +4,10 @@ Mutant survivors against formal equivalence
 Runs, on 2026-12-21, on the RTL of commit 24220ab (the metal revision field
 of the ID register)::
 
-   signoff run signoff/zomba_lane.toml --only lock,design,bench,mutants -j 4 --out /var/cache/zomba-mut/lane
-   signoff run signoff/zomba_fe.toml --only lock,design,bench,mutants -j 4 --out /var/cache/zomba-mut/top
-   python3 formal/prove.py formal/NAME.toml --work /var/cache/zomba-mut/formal
-   make test-mutant-proofs BUILD=/var/cache/zomba-mut/build
+   signoff run signoff/zomba_lane.toml --only lock,design,bench,mutants -j 4 --out build/lane
+   signoff run signoff/zomba_fe.toml --only lock,design,bench,mutants -j 4 --out build/top
+   python3 formal/prove.py formal/NAME.toml --work build/formal
+   make test-mutant-proofs BUILD=build
 
 The draws ran on the working tree before that commit, with the same RTL, and
 left the twelve survivors of the record "Mutant survivors after the second

@@ -12,8 +12,8 @@ release 1.1 stays as it was routed.
 
 Runs, on 2026-12-21, at 4 threads and 4 sign-off cores::
 
-   make lane-metal-eco-trial BUILD=/var/cache/zomba-eco
-   make test-lane-metal-eco-moved BUILD=/var/cache/zomba-eco
+   make lane-metal-eco-trial
+   make test-lane-metal-eco-moved
 
 The scripts of this record ran from the working tree ahead of their commit.
 The start is a copy of the final stage of the release 1.1 lane (database,

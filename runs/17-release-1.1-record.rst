@@ -6,7 +6,7 @@ Run: ``make signoff RECORD=1 THREADS=4 JOBS=4`` on a fresh clone of commit
 environment than the tool paths, on 2026-12-21. It exited 0 after 169
 minutes::
 
-   PASS hand-off manifest: 24 files, commit 42c9fe9 (clean), /work/clean11/build/handoff/manifest.txt
+   PASS hand-off manifest: 24 files, commit 42c9fe9 (clean), build/handoff/manifest.txt
    SIGNOFF PASS zomba_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS zomba_fe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    sign-off passed: zomba_lane, zomba_fe and the own checks

@@ -10,7 +10,7 @@ stage and the run rebuilt nothing. Its final DEFs equal those of the record
 run of runs/17 byte for byte. The sign-off command ran at 10 cores, which
 changes no figure. The run exited 0 after 124 minutes::
 
-   PASS hand-off manifest: 24 files, commit fc5bf22 (clean), /work/clean12/build/handoff/manifest.txt
+   PASS hand-off manifest: 24 files, commit fc5bf22 (clean), build/handoff/manifest.txt
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS zomba_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    PASS  record       17 of 17 items passed, 0 s
