@@ -5,7 +5,170 @@ Zomba-FE is the fading engine of one MIMO link as a hard block for the
 emulator chip: a top level (``zomba_fe``) in ASAP7 at 1.125 GHz with eight
 hardened lanes (``zomba_lane``), 32 history SRAMs and 3 path-state register
 files. Each release is a tagged commit whose ``make signoff`` rebuilds both
-levels from the RTL to GDS.
+levels from the RTL to GDS; from 1.1.1 on it rebuilds the base of 1.1 and
+makes the metal-only change on it.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is metal revision 1 on the base layers of release 1.1. It
+changes one rule of the specification in metal only, at both levels, and
+keeps every figure of release 1.1. ID reads 0x5A4F_1101.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - A saturated output sample sets SATURATE only if it is written into
+       the output FIFO. A sample dropped on a full FIFO sets OVERFLOW alone,
+       saturated or not. Each lane's ``stat_clamp`` port is now driven by a
+       new register, ``clamp_written <= write_q & !full & stat_clamp``,
+       which pulses in the cycle of the write, the same cycle in which
+       ``stat_overflow`` would pulse for a drop, so the two flags never pulse
+       together (specification, section 'Output FIFO'; interface document,
+       section 'Metal revision').
+     - In release 1.1 the register ``stat_clamp`` drove the port one cycle
+       ahead of the full check, so a dropped saturated sample set both
+       SATURATE and OVERFLOW. SATURATE now counts only samples that the
+       stream carries, and the host can tell a clipped output from a lost
+       one.
+   * - ID bits 7:0 read 0x01, so ID reads 0x5A4F_1101 (release 1.1 reads
+       0x5A4F_1100).
+     - Software reads ID[7:0] to learn which SATURATE rule holds.
+
+The RTL, the model and the bench of release 1.1 stay as released, so that
+``make`` rebuilds the 1.1 databases. The change to them is the patch
+``eco/metal_rev1.patch``, which ``make`` applies to a copy in the build
+folder. The patched bench has a directed case at the end of its ``limits``
+run: one carrier's output is stalled until its FIFO is full, saturated
+samples arrive while it stays full (OVERFLOW set, SATURATE clear), and then
+the stream is released and saturated samples are written (SATURATE set).
+The case fails on the RTL of 1.1 and passes on the patched RTL and on both
+changed netlists, where ID reads 0x5A4F_1101.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds the routed 1.1 levels, checks that their DEFs
+equal those of release 1.1 by the SHA-256 sums of runs/17, and stops with a
+message if either differs. The change stage (``flow/metal_eco.tcl``, with
+the change lists ``eco/zomba_lane_rev1.tcl`` and ``eco/zomba_fe_rev1.tcl``)
+finds registers, port paths and free spares by query, reconnects the spares
+and routes only the nets it touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares used
+     - Function
+     - Nets rerouted
+   * - ``zomba_lane``
+     - cluster g02, beside the output FIFO: ``spare_g02_nor2_1``,
+       ``spare_g02_nor2_0``, ``spare_g02_nand2_1``, ``spare_g02_inv_3`` and
+       the flip-flop ``spare_g02_dff_1``
+     - the next state of ``clamp_written`` from ``fifo_core_run``,
+       ``write_q``, ``stat_clamp`` and the next state of ``stat_overflow``,
+       which equals ``full`` while a write is pending; the flip-flop on the
+       leaf of the output FIFO's gated ``clk_core`` branch, where the spare
+       already hung, so no clock pin moved; its QN output takes over the
+       inverter that led from ``stat_clamp`` to the port's buffer
+     - 13: the four nets that the new gates read (``fifo_core_run`` QN,
+       ``write_q`` QN, ``stat_clamp`` QN, the D net of ``stat_overflow``), the
+       four new nets between the spares, the new register's output and the
+       four tie nets that the spares' inputs left
+   * - ``zomba_fe``
+     - ``spare_host0_inv_1``, beside the revision ties
+     - bit 0 of the metal revision, from the tie-low cell of that bit
+     - 3: bit 0's tie-low net, the new revision net and the tie net that
+       the inverter's input left
+
+Each level is signed off with its own configuration for the change
+(``signoff/zomba_lane_rev1.toml``, ``signoff/zomba_fe_rev1.toml``): the same
+locked limits as 1.1, the patched RTL and bench, the patched synthesis as
+the reference netlist, and a frozen check against the routed 1.1 DEF that
+keeps base layers, placement, clock tree, ports, pins, pin order and
+outline, with no exception. Its targets allow no cell added, removed,
+resized or moved. Logic and netlist are left out of the frozen check
+because the function changes; the sign-off command's equivalence check and
+the equivalence checker prove each changed layout netlist equal to the
+patched synthesis.
+
+The LEF abstracts of both levels equal those of release 1.1 line by line.
+For the chip, the lane's Liberty views and GDS and the top's Liberty views
+and GDS change; LEF, ports and outline do not (integration notes, section
+on spare cells and metal-only changes). doc/spare_cells.rst lists the
+spares used and those left of each kind. The new register is on no scan
+chain.
+
+Sign-off
+~~~~~~~~
+
+``make signoff RECORD=1 THREADS=4 JOBS=8`` on a fresh clone of commit
+4c517a4 into an empty build folder rebuilt the 1.1 base, found its routed
+DEFs equal to release 1.1's, made the change and gave SIGNOFF PASS on
+``zomba_lane_rev1`` (28 checks) and ``zomba_fe_rev1`` (30 checks); frozen
+passed at both levels with 0 changes in each kept item, and every own check
+passed on the changed levels (runs/20). The run with the release bars on
+the release commit, and the tag ``v1.1.1``, follow it. ``make handoff`` on a
+fresh clone of tag ``v1.1`` rebuilt the DEFs of release 1.1 (runs/20).
+
+Figures against 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Every target of release 1.1 is met on the changed layouts with the same
+figure (runs/20 against runs/17): setup +13.5 ps at the lane and +72.4 ps at
+the top at SS, hold +6.0 ps and +10.2 ps at FF (worst of both modes), flat setup
++7.8 ps and hold +10.2 ps, insertion 504.2 ps, skew 78.8 ps at SS and 56.8
+ps at FF, MACRO_EARLY within 9.8 ps of plan, hold buffers 1.6% and 6.6%,
+SLVT 10.3% and 7.4%, drop 0.30% and 1.34%, channels 11.772 um, outlines as
+released, DRC 0, LVS and the scan shift through all 18 chains without error,
+and the four-state check. The paths through the new register keep wide
+margins: +111.7 ps of setup at SS from it to the port ``stat_clamp`` and
++484.6 ps into it, +77.7 ps and +33.7 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane 1.1.1 (1.1)
+     - Top 1.1.1 (1.1)
+   * - Cells, synthesized and routed
+     - 26,843 and 29,395 (26,918 and 29,395)
+     - 19,384 and 38,557 (19,390 and 38,557)
+   * - Wire length
+     - 106,669 um (106,597 um)
+     - 481,047 um (481,044 um)
+   * - Spares used, of all
+     - 5 of 528 (none)
+     - 1 of 704 (none)
+   * - Mutants caught, all and in control
+     - 28 of 30, 17 of 20 (28, 15)
+     - 28 of 30, 17 of 20 (the same)
+
+The synthesized counts are those of the patched RTL, the reference netlist
+of the change.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Those of 1.1 still hold.
+* The sign-off command's RTL check cannot pair ``clamp_written`` by name,
+  since the spare flip-flop keeps its spare instance name; it is listed as
+  a retimed register there, and what it feeds rests on that check's random
+  cycles. The sign-off command's equivalence check and the equivalence
+  checker prove it against the patched synthesis.
+* Lane mutant 94 stays argued, not proved: its difference needs a pending
+  write into a full FIFO at the gated edge where the core side is in
+  reset, which the bench's resets never give (runs/19). Lane mutant 96 is
+  killed by a directed reset case of the patch whose timing is exact to one
+  cycle.
+* The directed SATURATE case runs on the changed gate netlists only in
+  ``make signoff``, not in CI, which runs it on the RTL.
 
 Release 1.1
 -----------

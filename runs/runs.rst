@@ -11,7 +11,7 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``12-clean-signoff.rst``, ``13-release.rst``, ``14-mutant-proofs.rst``,
 ``15-metal-eco-trial.rst``, ``16-trim-trial.rst``,
 ``17-release-1.1-record.rst``, ``18-release-1.1-release.rst``,
-``19-lane-mutants-94-96.rst``. From runs/11 on, every layout step ran at 4
+``19-lane-mutants-94-96.rst``, ``20-release-1.1.1-record.rst``. From runs/11 on, every layout step ran at 4
 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -540,6 +540,41 @@ at 6).
      - lane mutants 94 and 96 replayed with the bench's resets: 96 reachable
        and killed by a reset_core case of the metal revision 1 patch, 94
        unreachable (strobe interval), still argued
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 20
+     - 4c517a4, fresh clone
+     - lane
+     - make signoff RECORD=1: base DEF equals 1.1's, metal revision 1 on
+       spares (13 nets rerouted, no cell added, removed, resized or moved),
+       SIGNOFF PASS, own checks pass
+     - +13.5
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 4,180
+   * - 20
+     - 4c517a4, fresh clone
+     - top
+     - make signoff RECORD=1: base DEF equals 1.1's, metal revision 1 on
+       a spare (3 nets rerouted, no cell added, removed, resized or moved),
+       SIGNOFF PASS, own checks pass
+     - +72.4
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 5,037
+   * - 20
+     - fc5bf22 (v1.1), fresh clone
+     - both
+     - make handoff: rc 0 in 17 minutes, final DEFs equal to those of
+       runs/17 by SHA-256
      - 
      - 
      - 
