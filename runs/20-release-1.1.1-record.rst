@@ -4,9 +4,9 @@ Release 1.1.1, record run
 Run: ``make signoff RECORD=1 THREADS=4 JOBS=8`` on a fresh clone of commit
 4c517a4 into an empty build folder, with no other environment than the tool
 paths, on 2026-12-22. Paths below are relative to the build folder
-(``build/``). It exited 0 after 134
-minutes, of which the layouts of both levels, the base and the change, took
-about 20, the sign-off command about 30 on the lane and 87 on the top::
+(``build/``). It exited 0 after 134 minutes: the layouts of both levels,
+the base and the change, took about 20, the sign-off command about 18 on
+the lane and 87 on the top, and the own checks about 11::
 
    base zomba_lane: routed DEF equals release 1.1's
    zomba_lane LEF equals the base's
