@@ -101,7 +101,7 @@ patched synthesis.
 The LEF abstracts of both levels equal those of release 1.1 line by line.
 For the chip, the lane's Liberty views and GDS and the top's Liberty views
 and GDS change; LEF, ports and outline do not (integration notes, section
-on spare cells and metal-only changes). doc/spare_cells.rst lists the
+'Metal-only changes'). doc/spare_cells.rst lists the
 spares used and those left of each kind. The new register is on no scan
 chain.
 
@@ -122,8 +122,8 @@ Figures against 1.1
 
 Every target of release 1.1 is met on the changed layouts with the same
 figure (runs/20 against runs/17): setup +13.5 ps at the lane and +72.4 ps at
-the top at SS, hold +6.0 ps and +10.2 ps at FF (worst of both modes), flat setup
-+7.8 ps and hold +10.2 ps, insertion 504.2 ps, skew 78.8 ps at SS and 56.8
+the top at SS, hold +6.0 ps and +10.2 ps at FF (worst of both modes),
+flat setup +7.8 ps and hold +10.2 ps, insertion 504.2 ps, skew 78.8 ps at SS and 56.8
 ps at FF, MACRO_EARLY within 9.8 ps of plan, hold buffers 1.6% and 6.6%,
 SLVT 10.3% and 7.4%, drop 0.30% and 1.34%, channels 11.772 um, outlines as
 released, DRC 0, LVS and the scan shift through all 18 chains without error,
