@@ -11,7 +11,8 @@ makes the metal-only change on it.
 Release 1.1.1
 -------------
 
-Release 1.1.1 is metal revision 1 on the base layers of release 1.1. It
+Release 1.1.1 is the commit tagged ``v1.1.1``. It is metal revision 1 on
+the base layers of release 1.1. It
 changes one rule of the specification in metal only, at both levels, and
 keeps every figure of release 1.1. ID reads 0x5A4F_1101.
 
@@ -113,8 +114,9 @@ Sign-off
 DEFs equal to release 1.1's, made the change and gave SIGNOFF PASS on
 ``zomba_lane_rev1`` (28 checks) and ``zomba_fe_rev1`` (30 checks); frozen
 passed at both levels with 0 changes in each kept item, and every own check
-passed on the changed levels (runs/20). The run with the release bars on
-the release commit, and the tag ``v1.1.1``, follow it. ``make handoff`` on a
+passed on the changed levels (runs/20). ``make signoff RELEASE=1`` on the
+release commit applied the release bars and compared every sign-off figure
+with that record, 17 of 17 at each level (runs/21). ``make handoff`` on a
 fresh clone of tag ``v1.1`` rebuilt the DEFs of release 1.1 (runs/20).
 
 Figures against 1.1

@@ -11,7 +11,7 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``12-clean-signoff.rst``, ``13-release.rst``, ``14-mutant-proofs.rst``,
 ``15-metal-eco-trial.rst``, ``16-trim-trial.rst``,
 ``17-release-1.1-record.rst``, ``18-release-1.1-release.rst``,
-``19-lane-mutants-94-96.rst``, ``20-release-1.1.1-record.rst``. From runs/11 on, every layout step ran at 4
+``19-lane-mutants-94-96.rst``, ``20-release-1.1.1-record.rst``, ``21-release-1.1.1-release.rst``. From runs/11 on, every layout step ran at 4
 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -580,4 +580,15 @@ at 6).
      - 
      - 
      - 
+     - 
+   * - 21
+     - 3de1206 (v1.1.1)
+     - both
+     - make signoff RELEASE=1: SIGNOFF PASS under the release bars on the
+       changed levels, record 17 of 17 at each level, own checks pass
+     - +13.5, +72.4
+     - 0
+     - +6.0, +10.2
+     - 
+     - 0
      - 
