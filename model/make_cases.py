@@ -3,8 +3,8 @@ import math
 import os
 import random
 
-from zomba_model import (ATAN_TABLE, CARRIERS, DMAX, DMIN, PATHS, ZombaModel, carrier_phase, field_delay,
-                         field_phase, field_rate_gain, pack_iq, signed)
+from zomba_model import (ATAN_TABLE, CARRIERS, DMAX, DMIN, ID_VALUE, PATHS, ZombaModel, carrier_phase,
+                         field_delay, field_phase, field_rate_gain, pack_iq, signed)
 
 # OPERATION CODES
 
@@ -35,6 +35,7 @@ OP_SAME_CHECK = 0x17
 OP_RESET_EDGE = 0x18
 OP_SWEEP_READ = 0x19
 OP_SMP_EDGE = 0x1A
+OP_SATURATE_CHECK = 0x1B
 
 AHB_WRITE = 1
 AHB_NOWAIT = 2
@@ -56,10 +57,12 @@ SATURATE = 0x014
 CLAMP = 0x018
 OVERRUN = 0x01C
 ENABLE = 0x020
-ID_VALUE = 0x5A4F1100
 
 FEED_OPEN = 0xFFFFFFFF
 SAMPLE_RATE = 61.44e6
+
+# Samples that a stalled output holds: the eight FIFO entries and the output register.
+OUTPUT_HELD = 9
 
 
 def freq_lo(k):
@@ -129,6 +132,8 @@ class Scenario:
         self.optional = 0
         self.same_from = FEED_OPEN
         self.commit_waiting = False
+        self.held = {}
+        self.dropped_saturated = [0] * CARRIERS
         self.op(OP_FEED_SHIFT, a=0xFF, b=shift, c=0)
 
     def op(self, code, a=0, b=0, c=0, d=0, e=0):
@@ -139,6 +144,11 @@ class Scenario:
     def period(self):
         samples = []
         underrun = 0
+        dropped = 0
+        for k in self.held:
+            if self.held[k] >= OUTPUT_HELD:
+                dropped |= 1 << k
+            self.held[k] += 1
         for k in range(CARRIERS):
             if (self.unknown_samples >> k) & 1:
                 samples.append(None)
@@ -152,7 +162,9 @@ class Scenario:
                 samples.append(0)
                 underrun |= 1 << k
                 self.feed_index[k] += 1
-        outputs = self.model.strobe(samples, underrun)
+        outputs = self.model.strobe(samples, underrun, dropped)
+        for k in range(CARRIERS):
+            self.dropped_saturated[k] += (dropped & self.model.period_saturated) >> k & 1
         present = 0
         unknown = 0
         values = [0] * CARRIERS
@@ -164,7 +176,7 @@ class Scenario:
                 unknown |= 1 << k
             else:
                 values[k] = value
-        self.lines.append([present, unknown, self.optional & present, values])
+        self.lines.append([present, unknown, (self.optional | dropped) & present, values])
 
     def strobes(self, count, interval=0, background=False, accepted=None):
         if accepted is None:
@@ -259,10 +271,10 @@ class Scenario:
         self.join()
         self.poll(STATUS, 0, 0x1)
 
-    def check_flags(self, underrun=None, overflow=0, saturate=None, clamp=None, overrun=None):
+    def check_flags(self, underrun=None, overflow=None, saturate=None, clamp=None, overrun=None):
         model = self.model
         self.read(UNDERRUN, model.underrun if underrun is None else underrun, 0xFF)
-        self.read(OVERFLOW, overflow, 0xFF)
+        self.read(OVERFLOW, model.overflow if overflow is None else overflow, 0xFF)
         self.read(SATURATE, model.saturate if saturate is None else saturate, 0xFF)
         self.read(CLAMP, model.clamp if clamp is None else clamp, 0xFFFF)
         self.read(OVERRUN, model.overrun if overrun is None else overrun, 0xFFFF)
@@ -274,6 +286,7 @@ class Scenario:
         self.write(OVERRUN, 0)
         self.read(OVERRUN, 0, 0xFFFF)
         self.model.underrun = 0
+        self.model.overflow = 0
         self.model.saturate = 0
         self.model.clamp = 0
         self.model.overrun = 0
@@ -304,7 +317,35 @@ class Scenario:
         self.op(OP_FEED_SHIFT, a=mask, b=shift, c=first)
 
     def out_ready(self, mask, mode):
+        for k in range(CARRIERS):
+            if (mask >> k) & 1:
+                self.held.pop(k, None)
         self.op(OP_OUT_READY, a=mask, b=mode)
+
+    def stall(self, mask):
+        """Hold the outputs of the carriers in mask, whose FIFOs must be empty.
+
+        The first OUTPUT_HELD periods fill each FIFO and its output register, and the
+        outputs of later periods are dropped until out_ready releases the carrier.
+        """
+        self.out_ready(mask, 0)
+        for k in range(CARRIERS):
+            if (mask >> k) & 1:
+                self.held[k] = 0
+
+    def saturate_check(self, mask, dropped):
+        """Check OVERFLOW and SATURATE of the carriers in mask, with a message of its own.
+
+        With dropped, their saturated outputs were dropped at a full FIFO, so OVERFLOW must be
+        set and SATURATE clear. Otherwise they were written since OVERFLOW was cleared, and the
+        reverse holds.
+        """
+        model = self.model
+        if dropped:
+            assert model.overflow & mask == mask and not model.saturate & mask
+        else:
+            assert model.saturate & mask == mask and not model.overflow & mask
+        self.op(OP_SATURATE_CHECK, a=mask, b=1 if dropped else 0)
 
     def out_sync(self):
         self.op(OP_OUT_SYNC, c=len(self.lines))
@@ -460,8 +501,6 @@ def run_workload(taps):
     return scenario
 
 
-# Samples that a stalled output holds: the eight FIFO entries and the output register.
-OUTPUT_HELD = 9
 # Idle cycles from the strobe to the sample reset. The reset falls just before the edge of cycle 42
 # (cycle 0 captures the strobe one edge after the bench drives it), and the lane's copy of the FIFO
 # reset passes it on one edge later, to the edge of cycle 43 that writes the period's output.
@@ -540,6 +579,14 @@ def run_reset_sample(taps):
 # of a record.
 TAG_PULSES = ((2, 31, 1), (2, 26, 6))
 
+# A core pulse in the restart of the output FIFOs after a sample reset: the clk_core cycles from an
+# smp_clk edge to the sample reset, from there to the strobe, to the sample release, to the core pulse,
+# the cycles that the pulse is held, and the cycles from its release to the strobe that takes a commit
+# written before the pulse. The pulse finds the period's last record in stage 13 of the tag pipeline,
+# and the FIFOs' core side runs for a few cycles before the pulse has crossed their sample side. The
+# commit enables the lanes in those cycles, so a record left behind by the pulse would be written then.
+RESTART_PULSE = (2, 2, 20, 18, 1, 3)
+
 
 def run_reset_core(taps):
     generator = random.Random(13)
@@ -617,6 +664,51 @@ def run_reset_core(taps):
         scenario.drain()
         scenario.check_flags(underrun=0, overflow=0)
         base += 1000
+
+    # core pulse in the output FIFOs' restart, on a page that saturates every output
+    lead, to_strobe, to_release, to_pulse, held, to_commit = RESTART_PULSE
+    scenario.write_page([Path(delay_word(2.0 + p), 0, 65535, 0, 0) for p in range(PATHS)])
+    scenario.commit()
+    scenario.feed_shift(0xFF, 0)
+    scenario.strobes(60)
+    scenario.drain()
+    assert scenario.model.saturate == 0xFF
+    scenario.clear_flags()
+    scenario.feed_limit_set(0xFF, 0)
+    scenario.idle(40)
+    scenario.smp_edge()
+    scenario.idle(lead)
+    scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
+    scenario.idle(to_strobe)
+    scenario.strobes(1, interval=20, accepted=0)
+    scenario.write(CTRL, 1, nowait=True)
+    scenario.idle(to_release)
+    scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
+    scenario.idle(to_pulse)
+    scenario.op(OP_RESET, a=RESET_CORE, b=1)
+    scenario.idle(held)
+    scenario.op(OP_RESET, a=RESET_CORE, b=0)
+    scenario.model.forget_page(scenario.model.active_page)
+    scenario.model.core_reset()
+    scenario.model.request_commit()
+    scenario.idle(to_commit)
+    scenario.optional = 0xFF
+    scenario.unknown_samples = 0xFF
+    scenario.strobe_at(20, True)
+    scenario.optional = 0
+    scenario.unknown_samples = 0
+    scenario.idle(20)
+    scenario.read(SATURATE, 0, 0xFF)
+    scenario.idle(60)
+    scenario.out_sync()
+    scenario.feed_set(0xFF, base)
+    scenario.feed_shift(0xFF, 2, ahead=0)
+    scenario.feed_limit_set(0xFF, FEED_OPEN)
+    scenario.write_page(short_paths(generator, longest=20.0))
+    scenario.commit()
+    scenario.strobes(20)
+    scenario.drain()
+    scenario.check_flags(underrun=0, overflow=0)
     scenario.finish()
     return scenario
 
@@ -680,7 +772,7 @@ def run_limits(taps):
     scenario.drain()
     assert sum(1 for line in scenario.lines if line[0] & 0x20) % 16 == 8
     scenario.optional = 0x20
-    scenario.out_ready(0x20, 0)
+    scenario.stall(0x20)
     scenario.strobes(26)
     scenario.idle(100)
     scenario.op(OP_COUNT_START, a=5)
@@ -690,9 +782,11 @@ def run_limits(taps):
     scenario.op(OP_COUNT_CHECK, a=5, b=9, c=9)
     scenario.out_sync()
     scenario.optional = 0
+    assert scenario.model.overflow == 0x20
     scenario.read(OVERFLOW, 0x20, 0xFF)
     scenario.write(OVERFLOW, 0x20)
     scenario.read(OVERFLOW, 0x00, 0xFF)
+    scenario.model.overflow = 0
 
     # early strobes and the shortest interval
     scenario.strobes(5)
@@ -774,6 +868,33 @@ def run_limits(taps):
     scenario.commit()
     scenario.strobes(24)
     scenario.drain()
+    scenario.check_flags(underrun=0, overflow=0)
+
+    # saturated outputs of carrier 7 dropped at its full FIFO, then written
+    # The held outputs come from the page of the rounding case, which leaves carrier 7 unsaturated,
+    # and the loud page is taken while the FIFO stays full.
+    scenario.clear_flags()
+    scenario.stall(0x80)
+    scenario.strobes(OUTPUT_HELD)
+    assert not scenario.model.saturate & 0x80
+    scenario.write_page(loud)
+    scenario.commit()
+    scenario.strobes(12)
+    assert scenario.dropped_saturated[7] >= 8
+    scenario.idle(100)
+    scenario.saturate_check(0x80, dropped=True)
+    scenario.op(OP_COUNT_START, a=7)
+    scenario.out_ready(0x80, 1)
+    scenario.idle(250)
+    scenario.op(OP_COUNT_CHECK, a=7, b=OUTPUT_HELD, c=OUTPUT_HELD)
+    scenario.out_sync()
+    scenario.write(OVERFLOW, 0x80)
+    scenario.read(OVERFLOW, 0x00, 0x80)
+    scenario.model.overflow = 0
+    scenario.strobes(10)
+    scenario.drain()
+    assert scenario.model.period_saturated & 0x80
+    scenario.saturate_check(0x80, dropped=False)
     scenario.check_flags(underrun=0, overflow=0)
     scenario.finish()
     return scenario

@@ -152,5 +152,41 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(model.active_page, 0)
 
 
+class FlagTest(unittest.TestCase):
+
+    def test_saturation_counts_only_written_outputs(self):
+        # Gain 65535 is nearly 2.0, so that an input of 20000 saturates at the output.
+        model = single_path_model(2 << 36, 65535, 0)
+        loud = pack_iq(20000, -20000)
+        quiet = pack_iq(100, -100)
+        for word in [quiet] * 4 + [loud] * 6:
+            model.strobe([word] + [0] * 7)
+        self.assertEqual(model.saturate, 0x01)
+        self.assertEqual(model.overflow, 0x00)
+
+        model.saturate = 0
+        for _ in range(6):
+            model.strobe([loud] + [0] * 7, dropped_mask=0x01)
+            self.assertEqual(model.period_saturated, 0x01)
+        self.assertEqual(model.saturate, 0x00)
+        self.assertEqual(model.overflow, 0x01)
+
+        model.overflow = 0
+        model.strobe([loud] + [0] * 7)
+        self.assertEqual(model.saturate, 0x01)
+        self.assertEqual(model.overflow, 0x00)
+
+    def test_dropped_quiet_output_sets_overflow_alone(self):
+        model = single_path_model(2 << 36, 32768, 0)
+        for _ in range(5):
+            model.strobe([pack_iq(100, -100)] + [0] * 7, dropped_mask=0x01)
+        self.assertEqual((model.overflow, model.saturate, model.period_saturated), (0x01, 0x00, 0x00))
+
+    def test_disabled_carrier_drops_nothing(self):
+        model = single_path_model(2 << 36, 32768, 0)
+        model.strobe([pack_iq(100, -100)] * 8, dropped_mask=0xFE)
+        self.assertEqual(model.overflow, 0x00)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -6,6 +6,9 @@ START_LEVEL = 2
 DMIN = 2 << 36
 DMAX = 1021 << 36
 
+# Device 0x5A4F, base layers of release 1.2, metal revision 0 (ID[7:0] from the revision ties).
+ID_VALUE = 0x5A4F1200
+
 ATAN_TABLE = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430,
               5215, 2608, 1304, 652, 326, 163, 81, 41, 20]
 
@@ -271,7 +274,9 @@ class ZombaModel:
         self.enable = 0
         self.freq = [0] * CARRIERS
         self.underrun = 0
+        self.overflow = 0
         self.saturate = 0
+        self.period_saturated = 0
         self.clamp = 0
         self.clamp_unknown = 0
         self.overrun = 0
@@ -313,10 +318,14 @@ class ZombaModel:
 
     # PERIOD
 
-    def strobe(self, samples, underrun_mask=0):
+    def strobe(self, samples, underrun_mask=0, dropped_mask=0):
         """Process one accepted strobe.
 
         samples holds the popped word of each carrier (None when unknown).
+        dropped_mask marks the carriers whose output FIFO is full, so that
+        their output of this period is dropped: it sets OVERFLOW, and never
+        SATURATE, saturated or not. period_saturated marks the carriers whose output
+        saturated in this period, written or dropped.
         Returns one entry per carrier: None when the carrier is disabled,
         else the output word, or 'X' when it depends on an unknown value.
         """
@@ -365,17 +374,23 @@ class ZombaModel:
                 sums[k][1] += p_q
 
         outputs = []
+        self.period_saturated = 0
         for k in range(CARRIERS):
             if not (self.enable >> k) & 1:
                 outputs.append(None)
                 continue
+            dropped = (dropped_mask >> k) & 1
+            if dropped:
+                self.overflow |= 1 << k
             if unknown[k]:
                 outputs.append("X")
                 continue
             assert fits_signed(sums[k][0], 40) and fits_signed(sums[k][1], 40)
             word, saturated = output_round(*sums[k])
             if saturated:
-                self.saturate |= 1 << k
+                self.period_saturated |= 1 << k
+                if not dropped:
+                    self.saturate |= 1 << k
             outputs.append(word)
         self.n += 1
         return outputs

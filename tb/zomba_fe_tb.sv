@@ -30,12 +30,15 @@ module zomba_fe_tb;
   localparam logic [7:0] OP_RESET_EDGE  = 8'h18;
   localparam logic [7:0] OP_SWEEP_READ  = 8'h19;
   localparam logic [7:0] OP_SMP_EDGE    = 8'h1A;
+  localparam logic [7:0] OP_SATURATE_CHECK = 8'h1B;
 
   localparam int OPS_MAX = 2048;
   localparam int LINES_MAX = 1024;
   localparam int QUEUE_MAX = 4096;
   localparam int CARRIERS = 8;
   localparam logic [31:0] CTRL_ADDRESS = 32'h004;
+  localparam logic [31:0] OVERFLOW_ADDRESS = 32'h010;
+  localparam logic [31:0] SATURATE_ADDRESS = 32'h014;
   localparam real WATCHDOG_NS = 250000.0;
 
   // DUT PORTS
@@ -784,6 +787,43 @@ module zomba_fe_tb;
              early, late);
   endtask
 
+  // SATURATION OF DROPPED OUTPUTS
+  // A saturated output sets SATURATE only once it is written into the output FIFO, and one
+  // dropped at a full FIFO sets OVERFLOW alone. With dropped clear, the carriers' saturated
+  // outputs were written since OVERFLOW was last cleared.
+  task automatic do_saturate_check(input logic [7:0] mask, input bit dropped);
+    int overflow_entry;
+    int saturate_entry;
+    logic [7:0] overflow;
+    logic [7:0] saturate;
+    overflow_entry = push_transfer(1'b0, OVERFLOW_ADDRESS[11:0], 32'h0, 32'h0, 3'd2, 1'b0, 1'b0);
+    saturate_entry = push_transfer(1'b0, SATURATE_ADDRESS[11:0], 32'h0, 32'h0, 3'd2, 1'b0, 1'b0);
+    wait_queue();
+    overflow = queue_rdata[overflow_entry][7:0];
+    saturate = queue_rdata[saturate_entry][7:0];
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (!mask[k])
+        continue;
+      checks++;
+      if (dropped) begin
+        if (saturate[k] !== 1'b0)
+          fail($sformatf("carrier %0d: SATURATE set by saturated outputs dropped at its full output FIFO %s", k,
+                         $sformatf("(OVERFLOW 0x%02h, SATURATE 0x%02h)", overflow, saturate)));
+        if (overflow[k] !== 1'b1)
+          fail($sformatf("carrier %0d: OVERFLOW clear after outputs were dropped at its full output FIFO (0x%02h)", k,
+                         overflow));
+      end else begin
+        if (saturate[k] !== 1'b1)
+          fail($sformatf("carrier %0d: SATURATE clear after saturated outputs were written (SATURATE 0x%02h)", k,
+                         saturate));
+        if (overflow[k] !== 1'b0)
+          fail($sformatf("carrier %0d: OVERFLOW set with no output dropped (OVERFLOW 0x%02h)", k, overflow));
+      end
+    end
+    $display("saturated outputs %s for carriers 0x%02h: OVERFLOW 0x%02h, SATURATE 0x%02h",
+             dropped ? "dropped" : "written", mask, overflow, saturate);
+  endtask
+
   // SCAN CAPTURE
   // The shift window holds no scan_clk edge, so that no flip-flop moves, with or without scan
   // chains. The two capture pulses of each clock then find the design idle, and the strobes after
@@ -982,6 +1022,7 @@ module zomba_fe_tb;
         OP_RESET_EDGE: do_reset_edge(int'(a), int'(b));
         OP_SWEEP_READ: do_sweep_read(int'(a), int'(b), int'(c), longint'(d), longint'(e));
         OP_SMP_EDGE: @(posedge smp_clk);
+        OP_SATURATE_CHECK: do_saturate_check(a, b[0]);
         default: begin
           fail($sformatf("unknown operation 0x%02h at %0d", code, pc));
           finish_run();
@@ -993,6 +1034,10 @@ module zomba_fe_tb;
   endtask
 
   // MAIN
+  // The bench runs from the project root, and the cases of metal revision 1 stand in the patched
+  // copy under build/. +cases names another folder.
+  string case_folder = "build/rev1/src/tests/cases";
+
   initial begin
     for (int pc = 0; pc < OPS_MAX; pc++)
       ops[pc] = '0;
@@ -1001,8 +1046,9 @@ module zomba_fe_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $readmemh({"tests/cases/", test_name, "_ops.hex"}, ops);
-    $readmemh({"tests/cases/", test_name, "_exp.hex"}, expected);
+    void'($value$plusargs("cases=%s", case_folder));
+    $readmemh({case_folder, "/", test_name, "_ops.hex"}, ops);
+    $readmemh({case_folder, "/", test_name, "_exp.hex"}, expected);
     for (int pc = 0; pc < OPS_MAX && total_lines == 0; pc++)
       if (ops[pc][191:184] == OP_END)
         total_lines = int'(ops[pc][159:128]);
@@ -1011,7 +1057,7 @@ module zomba_fe_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("run %s, clk_core period %0.4f ns", test_name, core_period_ns);
+    $display("run %s, clk_core period %0.4f ns, cases from %s", test_name, core_period_ns, case_folder);
 
     #0.1;
     rst_core_n = 1'b0;

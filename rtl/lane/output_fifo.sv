@@ -11,7 +11,7 @@ module output_fifo (
   input  logic [39:0] sum_i,               // s40, LSB 2^-14
   input  logic [39:0] sum_q,
   output logic        stat_overflow,
-  output logic        stat_clamp,
+  output logic        stat_clamp,          // a saturated sample was written
   output logic        iq_out_valid,
   input  logic        iq_out_ready,
   output logic [31:0] iq_out_data
@@ -38,6 +38,7 @@ module output_fifo (
   logic [16:0] result_q;
   logic [31:0] sample_q;
   logic        write_q;
+  logic        sample_clamp;           // sample_q saturated
 
   assign result_i = round_saturate(sum_i);
   assign result_q = round_saturate(sum_q);
@@ -49,10 +50,10 @@ module output_fifo (
   always_ff @(posedge clk_core) begin
     if (!rst_fifo_core_n) begin
       write_q <= 1'b0;
-      stat_clamp <= 1'b0;
+      sample_clamp <= 1'b0;
     end else begin
       write_q <= sum_done & write_allowed;
-      stat_clamp <= sum_done & write_allowed & (result_i[16] | result_q[16]);
+      sample_clamp <= sum_done & write_allowed & (result_i[16] | result_q[16]);
     end
   end
 
@@ -84,6 +85,17 @@ module output_fifo (
         write_gray <= write_binary_next ^ (write_binary_next >> 1);
       end
       stat_overflow <= write_q & full;
+    end
+  end
+
+  // SATURATE
+  // A saturated sample counts only once it is written, so that a sample dropped on a full FIFO
+  // sets OVERFLOW alone (the rule since metal revision 1 of release 1.1).
+  always_ff @(posedge clk_core) begin
+    if (!rst_fifo_core_n) begin
+      stat_clamp <= 1'b0;
+    end else begin
+      stat_clamp <= write_q & !full & sample_clamp;
     end
   end
 
