@@ -587,3 +587,5 @@ include flow/checks.mk
 include flow/rev1.mk
 include flow/rev1_equiv.mk
 include flow/rev1_bench.mk
+include flow/power.mk
+include flow/rollin.mk
