@@ -1034,10 +1034,6 @@ module zomba_fe_tb;
   endtask
 
   // MAIN
-  // The bench runs from the project root, and the cases of metal revision 1 stand in the patched
-  // copy under build/. +cases names another folder.
-  string case_folder = "build/rev1/src/tests/cases";
-
   initial begin
     for (int pc = 0; pc < OPS_MAX; pc++)
       ops[pc] = '0;
@@ -1046,9 +1042,8 @@ module zomba_fe_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    void'($value$plusargs("cases=%s", case_folder));
-    $readmemh({case_folder, "/", test_name, "_ops.hex"}, ops);
-    $readmemh({case_folder, "/", test_name, "_exp.hex"}, expected);
+    $readmemh({"tests/cases/", test_name, "_ops.hex"}, ops);
+    $readmemh({"tests/cases/", test_name, "_exp.hex"}, expected);
     for (int pc = 0; pc < OPS_MAX && total_lines == 0; pc++)
       if (ops[pc][191:184] == OP_END)
         total_lines = int'(ops[pc][159:128]);
@@ -1057,7 +1052,7 @@ module zomba_fe_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("run %s, clk_core period %0.4f ns, cases from %s", test_name, core_period_ns, case_folder);
+    $display("run %s, clk_core period %0.4f ns", test_name, core_period_ns);
 
     #0.1;
     rst_core_n = 1'b0;
