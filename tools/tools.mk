@@ -8,6 +8,10 @@ SYNTH_CMD = $(SYNTHESIS) $(ROOT)/tools/synth.tcl
 LAYOUT_CMD = $(LAYOUT) -exit -no_splash -threads $(THREADS)
 EQUIVALENCE_CMD = $(EQUIVALENCE) --config
 
+# Job file of a proof between two gate netlists whose registers differ in name: template, with
+# registers matched by behaviour.
+EQUIVALENCE_SETTLED_JOB_TEMPLATE = $(ROOT)/tools/eqcheck_job_settled.yaml
+
 # Reference netlist for the equivalence proof, with the scan outputs taken off.
 define REFERENCE_CMD
 $(SYNTHESIS) ref --top $(1) $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out -o $(2) $(3)
