@@ -579,13 +579,15 @@ def run_reset_sample(taps):
 # of a record.
 TAG_PULSES = ((2, 31, 1), (2, 26, 6))
 
-# A core pulse in the restart of the output FIFOs after a sample reset: the clk_core cycles from an
+# Core pulses in the restart of the output FIFOs after a sample reset: the clk_core cycles from an
 # smp_clk edge to the sample reset, from there to the strobe, to the sample release, to the core pulse,
 # the cycles that the pulse is held, and the cycles from its release to the strobe that takes a commit
-# written before the pulse. The pulse finds the period's last record in stage 13 of the tag pipeline,
-# and the FIFOs' core side runs for a few cycles before the pulse has crossed their sample side. The
-# commit enables the lanes in those cycles, so a record left behind by the pulse would be written then.
-RESTART_PULSE = (2, 2, 20, 18, 1, 3)
+# written before the pulse. The pulses find the period's last record in stage 13 and in stage 11 of the
+# tag pipeline, and the FIFOs' core side runs for a few cycles before the pulse has crossed their sample
+# side. The commit enables the lanes in those cycles, so a record left behind by the pulse would be
+# written then. Each delay to the pulse is exact to one cycle, because a record stays in a stage for
+# one cycle only.
+RESTART_PULSES = ((2, 2, 20, 18, 1, 3), (2, 2, 20, 16, 1, 3))
 
 
 def run_reset_core(taps):
@@ -665,50 +667,57 @@ def run_reset_core(taps):
         scenario.check_flags(underrun=0, overflow=0)
         base += 1000
 
-    # core pulse in the output FIFOs' restart, on a page that saturates every output
-    lead, to_strobe, to_release, to_pulse, held, to_commit = RESTART_PULSE
-    scenario.write_page([Path(delay_word(2.0 + p), 0, 65535, 0, 0) for p in range(PATHS)])
-    scenario.commit()
-    scenario.feed_shift(0xFF, 0)
-    scenario.strobes(60)
-    scenario.drain()
-    assert scenario.model.saturate == 0xFF
-    scenario.clear_flags()
-    scenario.feed_limit_set(0xFF, 0)
-    scenario.idle(40)
-    scenario.smp_edge()
-    scenario.idle(lead)
-    scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
-    scenario.idle(to_strobe)
-    scenario.strobes(1, interval=20, accepted=0)
-    scenario.write(CTRL, 1, nowait=True)
-    scenario.idle(to_release)
-    scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
-    scenario.idle(to_pulse)
-    scenario.op(OP_RESET, a=RESET_CORE, b=1)
-    scenario.idle(held)
-    scenario.op(OP_RESET, a=RESET_CORE, b=0)
-    scenario.model.forget_page(scenario.model.active_page)
-    scenario.model.core_reset()
-    scenario.model.request_commit()
-    scenario.idle(to_commit)
-    scenario.optional = 0xFF
-    scenario.unknown_samples = 0xFF
-    scenario.strobe_at(20, True)
-    scenario.optional = 0
-    scenario.unknown_samples = 0
-    scenario.idle(20)
-    scenario.read(SATURATE, 0, 0xFF)
-    scenario.idle(60)
-    scenario.out_sync()
-    scenario.feed_set(0xFF, base)
-    scenario.feed_shift(0xFF, 2, ahead=0)
-    scenario.feed_limit_set(0xFF, FEED_OPEN)
-    scenario.write_page(short_paths(generator, longest=20.0))
-    scenario.commit()
-    scenario.strobes(20)
-    scenario.drain()
-    scenario.check_flags(underrun=0, overflow=0)
+    # core pulses in the output FIFOs' restart, on a page that saturates every output
+    for lead, to_strobe, to_release, to_pulse, held, to_commit in RESTART_PULSES:
+        # The commit after the pulse takes page 1, so the loud page must go to page 0.
+        if scenario.model.active_page == 0:
+            scenario.write_page(short_paths(generator, longest=20.0))
+            scenario.commit()
+            scenario.strobes(20)
+            scenario.drain()
+        scenario.write_page([Path(delay_word(2.0 + p), 0, 65535, 0, 0) for p in range(PATHS)])
+        scenario.commit()
+        scenario.feed_shift(0xFF, 0)
+        scenario.strobes(60)
+        scenario.drain()
+        assert scenario.model.saturate == 0xFF
+        scenario.clear_flags()
+        scenario.feed_limit_set(0xFF, 0)
+        scenario.idle(40)
+        scenario.smp_edge()
+        scenario.idle(lead)
+        scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
+        scenario.idle(to_strobe)
+        scenario.strobes(1, interval=20, accepted=0)
+        scenario.write(CTRL, 1, nowait=True)
+        scenario.idle(to_release)
+        scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
+        scenario.idle(to_pulse)
+        scenario.op(OP_RESET, a=RESET_CORE, b=1)
+        scenario.idle(held)
+        scenario.op(OP_RESET, a=RESET_CORE, b=0)
+        scenario.model.forget_page(scenario.model.active_page)
+        scenario.model.core_reset()
+        scenario.model.request_commit()
+        scenario.idle(to_commit)
+        scenario.optional = 0xFF
+        scenario.unknown_samples = 0xFF
+        scenario.strobe_at(20, True)
+        scenario.optional = 0
+        scenario.unknown_samples = 0
+        scenario.idle(20)
+        scenario.read(SATURATE, 0, 0xFF)
+        scenario.idle(60)
+        scenario.out_sync()
+        scenario.feed_set(0xFF, base)
+        scenario.feed_shift(0xFF, 2, ahead=0)
+        scenario.feed_limit_set(0xFF, FEED_OPEN)
+        scenario.write_page(short_paths(generator, longest=20.0))
+        scenario.commit()
+        scenario.strobes(20)
+        scenario.drain()
+        scenario.check_flags(underrun=0, overflow=0)
+        base += 1000
     scenario.finish()
     return scenario
 
