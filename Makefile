@@ -119,7 +119,7 @@ top-synth: $(TOP)/synth/zomba_fe.v
 # Stage scripts read their inputs from the environment; the checks of flow/checks.tcl stop a
 # stage with an error.
 layout_env = DESIGN=$(1) STAGE_DIR=$(2) SDC_FILE=$(3) LIB_FILES="$(4)" LEF_FILES="$(5)" \
-	NETLIST=$(6) INPUT_DB=$(7) FAULT_TCL=$(FAULT_TCL)
+	NETLIST=$(6) INPUT_DB=$(7) FAULT_TCL=$(FAULT_TCL) DONT_USE="$(DONT_USE)"
 LANE_LEFS := $(TECH_LEF) $(CELL_LEFS)
 LANE_FLOW := flow/load.tcl flow/checks.tcl flow/floorplan.tcl flow/floorplan_zomba_lane.tcl \
 	flow/scan_swap.tcl flow/pdn_zomba_lane.tcl tools/tools.mk
@@ -136,7 +136,7 @@ $(LANE)/floorplan/zomba_lane.odb: $(LANE)/floorplan/inputs.sha
 
 $(LANE)/place/inputs.sha: FORCE $(LANE)/floorplan/zomba_lane.odb $(LANE_SDC) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 		flow/checks.tcl flow/load.tcl
-	$(call update_stamp,$(THREADS))
+	$(call update_stamp,$(THREADS) $(DONT_USE))
 
 $(LANE)/place/zomba_lane.odb: $(LANE)/place/inputs.sha
 	@echo "layout: zomba_lane place"
@@ -172,8 +172,8 @@ $(TOP)/floorplan/zomba_fe.odb: $(TOP)/floorplan/inputs.sha
 		$(LAYOUT_CMD) -log $(TOP)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null
 
 $(TOP)/place/inputs.sha: FORCE $(TOP)/floorplan/zomba_fe.odb $(LANE)/abstract/zomba_lane.lef $(TOP_SDC) \
-		flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/load.tcl
-	$(call update_stamp,$(THREADS))
+		flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/load.tcl flow/macro_clock.tcl
+	$(call update_stamp,$(THREADS) $(DONT_USE))
 
 $(TOP)/place/zomba_fe.odb: $(TOP)/place/inputs.sha
 	@echo "layout: zomba_fe place"

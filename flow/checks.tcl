@@ -181,3 +181,22 @@ proc flow_check_scan_enable {max_fanout max_slew} {
   puts "check: scan_en reaches $sinks pins through $buffers buffers, at most $worst on a net,\
     slew at most [format %.0f $worst_slew]"
 }
+
+# BARRED CELLS
+# set_dont_use keeps the repairs off the flow's dont-use list, but not a master that a stage
+# names itself, such as a spare, a lockup latch or a delay cell of the clock tree.
+proc flow_barred {master} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc flow_check_usable {masters} {
+  set barred [lmap master $masters {expr {[flow_barred $master] ? $master : [continue]}}]
+  if {[llength $barred] > 0} {
+    flow_check_fail "masters on the dont-use list: $barred"
+  }
+}

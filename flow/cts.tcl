@@ -3,6 +3,12 @@ source flow/stage_report.tcl
 set layers [dict get {zomba_lane {M2-M6 M4-M6} zomba_fe {M2-M7 M4-M7}} $design]
 set_routing_layers -signal [lindex $layers 0] -clock [lindex $layers 1]
 
+# CELLS
+set port_buffer BUFx2_ASAP7_75t_L
+set tree_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root BUFx16f_ASAP7_75t_L
+flow_check_usable [list $port_buffer {*}$tree_buffers $tree_root]
+
 # PORT BUFFERS
 # Sign-off wants a buffer at every port that switches, and repairs must keep them.
 layout_keep_port_buffers
@@ -15,7 +21,7 @@ foreach port [get_ports -quiet {scan_in[*] scan_en scan_clk}] {
   set loads [$net getITerms]
   set first [[[lindex $loads 0] getInst] getMaster]
   if {[llength $loads] != 1 || ![string match BUF* [$first getName]]} {
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer \
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer \
       -net_name port_net
   }
 }
@@ -32,7 +38,7 @@ if {$design eq "zomba_fe"} {
   macro_clock_detach
   lappend tree_options {*}[layout_tree_single_gates]
 }
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root \
   {*}$tree_options
 if {$design eq "zomba_fe"} {
   # The offset is planned at -80 ps at SS and about -42 ps at FF. The branch is built of short

@@ -12,6 +12,7 @@ if {$::env(INPUT_DB) ne ""} {
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
+set_dont_use $::env(DONT_USE)
 if {$::env(INPUT_DB) eq ""} {
   read_verilog $::env(NETLIST)
   link_design $::env(DESIGN)

@@ -6,11 +6,12 @@
 # pins arrive the scheduled offset ahead of the registers.
 set macro_clock_masters {fakeram7_256x32 {clk} fakeregfile_32x46 {rclk wclk}}
 set macro_clock_count 38
-set macro_clock_delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
-  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The flow's dont-use list bars the HB delay cells, so the delays are built of buffers.
+set macro_clock_delay_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # Sizes tried for the gate copy and the first cells of the branch, to trim what remains.
 set macro_clock_trims {OR2x2_ASAP7_75t_L OR2x4_ASAP7_75t_L OR2x6_ASAP7_75t_L OR2x6_ASAP7_75t_SL
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+flow_check_usable [concat $macro_clock_delay_cells $macro_clock_trims]
 
 proc macro_clock_terms {} {
   set terms {}

@@ -171,8 +171,11 @@ proc scan_port_net {name} {
 }
 
 # STITCH
-set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set lockup_cell DLLx1_ASAP7_75t_L
+set buffer_cell BUFx2_ASAP7_75t_L
+flow_check_usable [list $lockup_cell $buffer_cell]
+set lockup_master [$db findMaster $lockup_cell]
+set buffer_master [$db findMaster $buffer_cell]
 set released_nets {}
 set report [open $stage_dir/scan_chains.rpt w]
 puts $report [format "%-6s %7s %-26s %8s %8s %10s" chain length domains lockups inverts wire_um]

@@ -19,6 +19,7 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 set spare_low_ties 4
 set spare_high_pins {RESETN SETN}
+flow_check_usable [concat [dict values [dict map {kind entry} $spare_mix {lindex $entry 0}]] $spare_tie_low $spare_tie_high]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
