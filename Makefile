@@ -496,6 +496,23 @@ test-check-floorplan:
 		echo "check_floorplan failed, but not on the channel"; exit 1; }; \
 	echo "check_floorplan failed on the 12.05 um channel, as it must"
 
+# BARRED CELLS
+# No placed cell may be on the dont-use list. The scan swap puts in the LVT SDFH twins of the
+# synthesized flops on purpose, while the list's SDF* keeps synthesis and the repairs off them.
+.PHONY: check-dont-use test-check-dont-use
+SCAN_TWINS := SDFH*_ASAP7_75t_L
+dont_use_check = python3 scripts/check_dont_use.py --level $(1) --input $(2) --dont-use "$(DONT_USE)" --allow '$(SCAN_TWINS)'
+
+check-dont-use: $(LANE)/place/zomba_lane.odb
+	$(call dont_use_check,zomba_lane,$(LANE)/place/zomba_lane.def)
+	@if [ -f $(TOP)/place/zomba_fe.def ]; then $(call dont_use_check,zomba_fe,$(TOP)/place/zomba_fe.def); fi
+
+# The case holds a scan flop swapped to RVT and a delay cell from the barred xp sizes.
+test-check-dont-use:
+	@mkdir -p $(BUILD)/dont_use_test
+	@$(call expect_failure,$(call dont_use_check,zomba_lane,tests/cases/dont_use_barred.def),$(strip \
+		$(BUILD)/dont_use_test/barred.log),check_dont_use,^FAIL dont-use zomba_lane: 2 barred cells)
+
 # Each case breaks the placed lane in one way; the stage checks must stop every one.
 FLOW_FAULTS := unconstrained_endpoint unmatched_constraint illegal_macro unconnected_supply
 test-flow-checks: $(LANE)/floorplan/zomba_lane.odb
