@@ -48,6 +48,7 @@ if {$design eq "zomba_fe"} {
   macro_clock_attach -80.0 4.0 [lsearch -inline $::env(SLOW_LIB_FILES) *zomba_lane*]
   macro_clock_align smp_clk u_clock_sample 10.0
   macro_clock_align hclk u_clock_host 10.0
+  macro_clock_align_ungated u_clock_core 10.0
 }
 report_cts -out_file $stage_dir/cts.rpt
 

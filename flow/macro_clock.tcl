@@ -305,3 +305,74 @@ proc macro_clock_align {clock controller tolerance_ps} {
   puts [format "clock %s: %d delay cells, registers at %.1f ps, clk_core registers at %.1f ps" $clock \
     [llength $added] [macro_clock_mean $pins] [macro_clock_mean $core]]
 }
+
+# REGISTERS AHEAD OF THE CORE GATE
+# The core clock controller's own registers hang on the root, ahead of its gate. The tree
+# builder balances them against the gated tree before the delay cells of the offset go in ahead
+# of that tree, so they come out early; they are delayed here until they arrive with the
+# registers behind the gate.
+proc macro_clock_align_ungated {controller tolerance_ps} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $controller.u_func_gate.u_icg]
+  set root [[$gate findITerm CLK] getNet]
+  set entry {}
+  set pins {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || $inst eq $gate} {
+        continue
+      }
+      if {$net eq $root} {
+        lappend entry [$inst getName]/[[$term getMTerm] getName]
+      }
+      if {[[$inst getMaster] isSequential]} {
+        lappend pins [$inst getName]/[[$term getMTerm] getName]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        flow_check_fail "[$inst getName] on the clock root ahead of $controller is neither a buffer nor a register"
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    return
+  }
+  set core [lmap pin [macro_clock_registers] {expr {$pin in $pins ? [continue] : $pin}}]
+  set added {}
+  for {set step 0} {$step < 20} {incr step} {
+    set error [expr {[macro_clock_mean $pins] - [macro_clock_mean $core]}]
+    if {$error >= -$tolerance_ps} {
+      break
+    }
+    set cell [get_name [insert_buffer -load_pins [get_pins $entry] -buffer_cell [lindex $::macro_clock_delay_cells 0] \
+      -buffer_name ungated_delay -net_name ungated_delay]]
+    set best [list "" $error]
+    foreach master $::macro_clock_delay_cells {
+      [$block findInst $cell] swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set now [expr {[macro_clock_mean $pins] - [macro_clock_mean $core]}]
+      if {abs($now) < abs([lindex $best 1])} {
+        set best [list $master $now]
+      }
+    }
+    if {[lindex $best 0] eq ""} {
+      remove_buffers $cell
+      estimate_parasitics -placement
+      break
+    }
+    [$block findInst $cell] swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set entry [list $cell/A]
+    lappend added $cell
+    estimate_parasitics -placement
+  }
+  if {[llength $added] > 0} {
+    set_dont_touch [get_cells $added]
+  }
+  puts [format "clock %s ahead of the gate: %d registers, %d delay cells (%s), registers at %.1f ps, clk_core registers at %.1f ps" \
+    $controller [llength $pins] [llength $added] [join [lmap cell $added {get_property [get_cells $cell] ref_name}] " "] \
+    [macro_clock_mean $pins] [macro_clock_mean $core]]
+}
