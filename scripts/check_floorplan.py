@@ -21,11 +21,23 @@ NORTH_TOP_PREFIXES = ("clk_core", "smp_clk", "hclk", "scan_clk", "rst_", "hreset
                       "htrans", "hwrite", "hsize", "hwdata", "hready", "hresp", "hrdata", "scan_")
 
 failures = []
+pending = {}
+open_items = []
 
 
 def fail(message):
     failures.append(message)
     print("FAIL: " + message)
+
+
+def read_pending(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def read_lef_sizes(paths):
@@ -140,8 +152,23 @@ def check(level, design, settings, sizes, kinds):
           if target["utilization"] else "utilization %.1f%% (%s)" % (utilization, cells))
     if target["utilization"]:
         low, high = target["utilization"]
-        if not low <= utilization <= high:
-            fail("utilization %.1f%% outside %.0f to %.0f%%" % (utilization, low, high))
+        outside = not low <= utilization <= high
+        miss = "utilization %.1f%% outside %.0f to %.0f%%" % (utilization, low, high)
+
+        # A miss listed in signoff/pending stays open, printed with its row, as long as the row
+        # gives the figure measured now. A row under which nothing fails must go.
+        key = "%s_utilization" % level
+        listed = pending.get(key)
+        if listed is None:
+            if outside:
+                fail(miss)
+        elif not outside:
+            fail("signoff/pending lists %s, but utilization %.1f%% is met: remove the row" % (key, utilization))
+        elif listed.split()[0] != "%.1f%%" % utilization:
+            fail("%s, and signoff/pending lists %s at %s" % (miss, key, listed.split()[0] if listed else "no figure"))
+        else:
+            open_items.append(key)
+            print("OPEN: %s (signoff/pending, %s)" % (miss, key))
 
     # MACROS
     for macro in macros:
@@ -249,7 +276,9 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
+    pending.update(read_pending(arguments.pending))
     with open(arguments.settings) as handle:
         settings = json.load(handle)
     sizes, kinds = read_lef_sizes(settings["lefs"])
@@ -257,7 +286,11 @@ def main():
     if failures:
         print("%s: %d floorplan checks failed" % (arguments.level, len(failures)))
         sys.exit(1)
-    print("%s: floorplan and scan targets met" % arguments.level)
+    if open_items:
+        print("%s: floorplan and scan targets met but for %s, open in signoff/pending"
+              % (arguments.level, ", ".join(open_items)))
+    else:
+        print("%s: floorplan and scan targets met" % arguments.level)
 
 
 if __name__ == "__main__":
