@@ -5,7 +5,7 @@ THREADS ?= 4
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help ci model-test check-cases bench-signoff handoff handoff-base signoff signoff-base lane-synth lane-floorplan lane-place lane-abstract lane-equivalence lane-early \
+.PHONY: FORCE help ci model-test check-cases bench-signoff handoff signoff lane-synth lane-floorplan lane-place lane-abstract lane-equivalence lane-early \
 	top-synth top-floorplan top-place top-early check-floorplan test-check-floorplan \
 	test-flow-checks lane-scan-shift test-scan-shift top-scan-shift test-top-scan-shift ci-flow clean-lane clean-top \
 	lane-cts lane-route lane-final lane-gds lane-views top-cts top-route top-eco top-trim top-final top-gds top-views top-picture
@@ -17,9 +17,9 @@ help:
 	@echo "         top-scan-shift test-top-scan-shift"
 	@echo "         lane-cts lane-route lane-final lane-gds lane-views"
 	@echo "         top-cts top-route top-eco top-trim top-final top-gds top-views"
-	@echo "         spare-cells spare-cells-doc handoff signoff handoff-base signoff-base"
-	@echo "         rev1-sources rev1-synth rev1-lane rev1-top rev1-layout rev1-own-checks"
+	@echo "         spare-cells spare-cells-doc top-picture handoff signoff"
 	@echo "         top-trim-trial lane-metal-eco-trial test-lane-metal-eco-moved mutant-proofs"
+	@echo "         netlist-equivalence test-netlist-equivalence test-bench-saturate"
 
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
@@ -245,6 +245,9 @@ $(LANE)/views/zomba_lane.lef: $(LANE)/views/inputs.sha
 			$(LAYOUT_CMD) -log $(LANE)/views/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
+# The Liberty views come with the LEF, so that make -n knows where they are made.
+$(LANE)/views/zomba_lane_ss.lib $(LANE)/views/zomba_lane_tt.lib $(LANE)/views/zomba_lane_ff.lib: $(LANE)/views/zomba_lane.lef ;
+
 lane-cts: $(LANE)/cts/zomba_lane.odb
 lane-route: $(LANE)/route/zomba_lane.odb
 lane-final: $(LANE)/final/zomba_lane.odb
@@ -369,10 +372,16 @@ top-gds: $(TOP)/final/zomba_fe.gds
 top-views: $(TOP)/views/zomba_fe.lef
 
 
+# PICTURE
+# The README's picture of the routed top, drawn from its final DEF and committed with it.
+top-picture: $(TOP)/final/zomba_fe.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(TOP)/final/zomba_fe.def \
+		-rd lefs="$(TOP_LEFS)" -rd out=$(ROOT)/doc/images/zomba_fe_routed.png -rd width=900
+
 # SPARE CELLS
 # The inventory of both routed levels, which fails where a level's spares leave 1% to 2% of
-# its standard-cell area. make spare-cells-doc SPARE_RUN="..." writes that of the delivered
-# levels of release 1.1.1 to doc/ for a recorded run.
+# its standard-cell area. make spare-cells-doc SPARE_RUN="..." writes it to doc/ for a
+# recorded run.
 SPARE_RUN ?= this build
 $(BUILD)/spare_cells.rst: $(LANE)/final/zomba_lane.odb $(TOP)/final/zomba_fe.odb scripts/spare_inventory.py
 	python3 scripts/spare_inventory.py --level zomba_lane $(LANE)/final/zomba_lane.def \
@@ -380,6 +389,9 @@ $(BUILD)/spare_cells.rst: $(LANE)/final/zomba_lane.odb $(TOP)/final/zomba_fe.odb
 
 .PHONY: spare-cells spare-cells-doc test-spare-inventory
 spare-cells: $(BUILD)/spare_cells.rst
+
+spare-cells-doc: $(BUILD)/spare_cells.rst
+	cp $(BUILD)/spare_cells.rst doc/spare_cells.rst
 
 # One case holds too few spares, one a spare whose name gives no cluster and kind, and one a
 # spare NAND2 that drives a register while one input is still on its cluster's tie net.
@@ -393,8 +405,7 @@ test-spare-inventory:
 		--lef $(CELL_LEFS) --run test --out $(BUILD)/spare_test/half.rst,$(BUILD)/spare_test/half.log,spare_half_wired,^FAIL .*spare_g00_nand2_0 half wired: input B left on tie net spare_g00_lo_1)
 
 # HAND-OFF
-# Every view that chip integration takes, for both levels, in one folder. make handoff gathers
-# the delivered levels of release 1.1.1 (flow/rev1.mk), make handoff-base those of release 1.1.
+# Every view that chip integration takes, for both levels, in one folder.
 HANDOFF := $(BUILD)/handoff
 
 # $(1) level, $(2) build folder that holds the level
@@ -406,7 +417,7 @@ handoff_level = mkdir -p $(HANDOFF)/$(1) && \
 	cp $(2)/$(1)/final/fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef && \
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 
-handoff-base: lane-gds lane-views top-gds top-views spare-cells
+handoff: lane-gds lane-views top-gds top-views spare-cells
 	rm -rf $(HANDOFF)
 	$(call handoff_level,zomba_lane,$(BUILD))
 	$(call handoff_level,zomba_fe,$(BUILD))
@@ -428,9 +439,8 @@ test-handoff-manifest:
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each, lane first, then the
 # project's own checks. Every step runs; the target fails if any of them failed. RECORD=1
-# rewrites runs/signoff.csv from the run; otherwise the run is compared with it. RELEASE=1
-# applies the release bars, under which no item may be open. make signoff signs off the
-# delivered levels of release 1.1.1 (flow/rev1.mk); make signoff-base the base of release 1.1.
+# rewrites the levels' rows of runs/signoff.csv from the run; otherwise the run is compared
+# with them. RELEASE=1 applies the release bars, under which no item may be open.
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 
@@ -439,7 +449,7 @@ SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 # -n, so the sub-make is called as OWN_CHECKS_MAKE, and make -n signoff only lists the steps.
 OWN_CHECKS_MAKE = $(MAKE) -k
 
-signoff-base: handoff-base
+signoff: handoff
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/zomba_lane.toml -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_lane >> $(SIGNOFF_FAILED)
 	signoff run signoff/zomba_fe.toml -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_fe >> $(SIGNOFF_FAILED)
@@ -582,9 +592,9 @@ bench-signoff:
 	signoff run signoff/zomba_fe.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/ci_top
 
 # CI
-ci: model-test check-cases bench-assertions test-bench-assertions test-handoff-manifest test-skew-schedule-doc \
-	test-spare-inventory mutant-proof-top_012_in_top test-mutant-proofs bench-signoff rev1-model-test rev1-check-cases \
-	rev1-case-rtl test-rev1-case-on-base rev1-bench ci-flow
+ci: model-test check-cases bench-assertions test-bench-assertions test-bench-saturate test-handoff-manifest \
+	test-skew-schedule-doc test-spare-inventory test-netlist-equivalence mutant-proof-top_012_in_top test-mutant-proofs \
+	bench-signoff ci-flow
 
 ci-flow:
 	$(MAKE) lane-place test-flow-checks lane-equivalence check-floorplan test-check-floorplan \
@@ -601,8 +611,6 @@ clean-top:
 	rm -rf $(TOP)
 
 include flow/checks.mk
-include flow/rev1.mk
-include flow/rev1_equiv.mk
-include flow/rev1_bench.mk
+include flow/netlist_equivalence.mk
 include flow/power.mk
 include flow/rollin.mk

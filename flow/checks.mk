@@ -214,18 +214,39 @@ bench-assertions:
 	echo "PASS bench under the simulator, assertions on"
 
 # A copy of the path engine whose host reads ignore the write-back: only the assertion on
-# same-cycle reads of a written entry sees it, so the simulator run must fail on it.
+# same-cycle reads of a written entry sees it, so the simulator run must fail on it. The bad
+# inputs run in folders of their own, since bench-assertions empties its folder first.
+BENCH_SIM_BAD := $(BUILD)/bench_sim_bad
+
 test-bench-assertions:
-	rm -rf $(BENCH_SIM)/bad && mkdir -p $(BENCH_SIM)/bad
-	sed 's/^  assign writeback_match = .*/  assign writeback_match = 1'"'"'b0;/' rtl/top/path_engine.sv > $(BENCH_SIM)/bad/path_engine.sv
-	cmp -s rtl/top/path_engine.sv $(BENCH_SIM)/bad/path_engine.sv && { echo "the fault was not planted"; exit 1; } || true
-	python3 scripts/bench_runs.py design.json files | sed 's|^rtl/top/path_engine.sv$$|$(BENCH_SIM)/bad/path_engine.sv|' \
-		> $(BENCH_SIM)/bad/files.f
-	for model in $(BENCH_MODELS); do echo $$model >> $(BENCH_SIM)/bad/files.f; done
-	@if $(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM)/bad/files.f) +test=host_race +period_ns=0.8889 \
-		> $(BENCH_SIM)/bad/run.log 2>&1 && [ "$$(tail -1 $(BENCH_SIM)/bad/run.log)" = "BENCH PASS" ]; then \
+	rm -rf $(BENCH_SIM_BAD)/path_engine && mkdir -p $(BENCH_SIM_BAD)/path_engine
+	sed 's/^  assign writeback_match = .*/  assign writeback_match = 1'"'"'b0;/' rtl/top/path_engine.sv \
+		> $(BENCH_SIM_BAD)/path_engine/path_engine.sv
+	cmp -s rtl/top/path_engine.sv $(BENCH_SIM_BAD)/path_engine/path_engine.sv && { echo "the fault was not planted"; exit 1; } || true
+	python3 scripts/bench_runs.py design.json files | sed 's|^rtl/top/path_engine.sv$$|$(BENCH_SIM_BAD)/path_engine/path_engine.sv|' \
+		> $(BENCH_SIM_BAD)/path_engine/files.f
+	for model in $(BENCH_MODELS); do echo $$model >> $(BENCH_SIM_BAD)/path_engine/files.f; done
+	@if $(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM_BAD)/path_engine/files.f) +test=host_race +period_ns=0.8889 \
+		> $(BENCH_SIM_BAD)/path_engine/run.log 2>&1 && [ "$$(tail -1 $(BENCH_SIM_BAD)/path_engine/run.log)" = "BENCH PASS" ]; then \
 		echo "the simulator passed a path engine that reads written entries"; exit 1; \
-	else echo "bench under the simulator failed on the planted fault, as it must: $$(grep -m1 -i 'no_read_of_written_entry\|assert' $(BENCH_SIM)/bad/run.log)"; fi
+	else echo "bench under the simulator failed on the planted fault, as it must: $$(grep -m1 -i 'no_read_of_written_entry\|assert' \
+		$(BENCH_SIM_BAD)/path_engine/run.log)"; fi
+
+# The output FIFO of release 1.1 also sets SATURATE for a saturated sample dropped on a full
+# FIFO, so the limits run, which drops saturated samples on carrier 7, must fail on it.
+SATURATE_CASE := tests/cases/output_fifo_saturate_dropped.sv
+
+.PHONY: test-bench-saturate
+test-bench-saturate:
+	@rm -rf $(BENCH_SIM_BAD)/saturate && mkdir -p $(BENCH_SIM_BAD)/saturate
+	@python3 scripts/bench_runs.py design.json files | sed 's|^rtl/lane/output_fifo.sv$$|$(SATURATE_CASE)|' \
+		> $(BENCH_SIM_BAD)/saturate/files.f
+	@grep -qx "$(SATURATE_CASE)" $(BENCH_SIM_BAD)/saturate/files.f || { echo "the bench's files hold no output FIFO to replace"; exit 1; }
+	@for model in $(BENCH_MODELS); do echo $$model >> $(BENCH_SIM_BAD)/saturate/files.f; done
+	@$(call expect_failure,$(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM_BAD)/saturate/files.f) +test=limits +period_ns=0.8889 \
+		> $(BENCH_SIM_BAD)/saturate/sim.log 2>&1 && [ "$$(tail -1 $(BENCH_SIM_BAD)/saturate/sim.log)" = "BENCH PASS" ]; \
+		status=$$?; grep -h "^saturated outputs\|CHECK FAILED" $(BENCH_SIM_BAD)/saturate/sim.log; exit $$status,$(strip \
+		$(BENCH_SIM_BAD)/saturate/run.log),limits run on the output FIFO of release 1.1,SATURATE set by saturated outputs dropped)
 
 # MACRO CLOCK TRIM TRIAL
 # A scratch copy of the ECO stage's top gets one cell of the macro clock branch resized, so that

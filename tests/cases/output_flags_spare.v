@@ -1,0 +1,31 @@
+// Output FIFO flags as gates, SATURATE rebuilt from spare cells in metal.
+module output_flags (clk_core, fifo_core_run, write_q, full, sample_clamp, scan_en, scan_out, stat_clamp, stat_overflow);
+  input clk_core;
+  input fifo_core_run;
+  input write_q;
+  input full;
+  input sample_clamp;
+  input scan_en;
+  output scan_out;
+  output stat_clamp;
+  output stat_overflow;
+  wire run_n;
+  wire write_n;
+  wire clamp_in_n;
+  wire saturate_writing;
+  wire saturate_kept;
+  wire saturate_next_n;
+  wire overflow_next;
+  wire overflow_n;
+  INVx1_ASAP7_75t_L spare_g02_inv_0 (.A(fifo_core_run), .Y(run_n));
+  INVx1_ASAP7_75t_L spare_g02_inv_1 (.A(write_q), .Y(write_n));
+  INVx1_ASAP7_75t_L spare_g02_inv_2 (.A(sample_clamp), .Y(clamp_in_n));
+  NOR2x1_ASAP7_75t_L spare_g02_nor2_1 (.A(run_n), .B(write_n), .Y(saturate_writing));
+  NOR2x1_ASAP7_75t_L spare_g02_nor2_0 (.A(clamp_in_n), .B(full), .Y(saturate_kept));
+  NAND2x1_ASAP7_75t_L spare_g02_nand2_1 (.A(saturate_writing), .B(saturate_kept), .Y(saturate_next_n));
+  DFFHQNx1_ASAP7_75t_L spare_g02_dff_1 (.D(saturate_next_n), .CLK(clk_core), .QN(stat_clamp));
+  AND3x1_ASAP7_75t_R u_overflow_next (.A(fifo_core_run), .B(write_q), .C(full), .Y(overflow_next));
+  DFFHQNx1_ASAP7_75t_L stat_overflow_reg (.D(overflow_next), .CLK(clk_core), .QN(overflow_n));
+  INVx1_ASAP7_75t_R u_overflow_out (.A(overflow_n), .Y(stat_overflow));
+  TIELOx1_ASAP7_75t_R u_scan_out (.L(scan_out));
+endmodule
