@@ -480,11 +480,13 @@ $(LANE)/equivalence/report.json: $(LANE)/equivalence/inputs.sha
 lane-equivalence: $(LANE)/equivalence/report.json
 
 # SIGN-OFF, EARLY
+# Each into a folder of its own, so that an early run never replaces the lane's full report,
+# which the top's sign-off reads.
 lane-early: $(LANE)/place/zomba_lane.odb
-	signoff run signoff/zomba_lane.toml --early $(LANE)/place/zomba_lane.def
+	signoff run signoff/zomba_lane.toml --early $(LANE)/place/zomba_lane.def -j $(JOBS) --out $(BUILD)/signoff/lane_early
 
 top-early: $(TOP)/synth/zomba_fe.v
-	signoff run signoff/zomba_fe.toml --early $(TOP)/synth/zomba_fe.v
+	signoff run signoff/zomba_fe.toml --early $(TOP)/synth/zomba_fe.v -j $(JOBS) --out $(BUILD)/signoff/top_early
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(LANE)/place/zomba_lane.odb
@@ -586,21 +588,33 @@ check-cases:
 		cmp -s $$file tests/cases/$$(basename $$file) || { echo "stale case file: $$(basename $$file)"; exit 1; }; \
 	done; echo "case files match the model"
 
-# Lock, design, bench, mutants and coverage at both levels.
-bench-signoff:
+# Lock, design, bench, mutants and coverage at both levels, each run into a folder of its own.
+.PHONY: bench-signoff-lane bench-signoff-top ci-steps
+bench-signoff: bench-signoff-lane bench-signoff-top
+
+bench-signoff-lane:
 	signoff run signoff/zomba_lane.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/ci_lane
+
+bench-signoff-top:
 	signoff run signoff/zomba_fe.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/ci_top
 
 # CI
-ci: model-test check-cases bench-assertions test-bench-assertions test-bench-saturate test-handoff-manifest \
-	test-skew-schedule-doc test-spare-inventory test-netlist-equivalence mutant-proof-top_012_in_top test-mutant-proofs \
-	bench-signoff ci-flow
+# Three steps run at a time, each at its own pinned count: while the two runs of the sign-off
+# command hold JOBS cores each, the rest take the third place one after another, each at
+# THREADS threads or JOBS cores at most (12 cores at the defaults). A step that fails stops
+# the others and fails the target.
+CI_PARALLEL := 3
+CI_STEPS := bench-signoff-lane bench-signoff-top model-test check-cases bench-assertions test-bench-assertions \
+	test-bench-saturate test-handoff-manifest test-skew-schedule-doc test-spare-inventory test-netlist-equivalence \
+	mutant-proof-top_012_in_top test-mutant-proofs ci-flow
 
-ci-flow:
-	$(MAKE) lane-place test-flow-checks lane-equivalence check-floorplan test-check-floorplan \
-		lane-scan-shift test-scan-shift
-	@if [ -f signoff/zomba_lane.toml ]; then $(MAKE) lane-early; else echo "signoff/zomba_lane.toml missing"; exit 1; fi
-	@if [ -f signoff/zomba_fe.toml ]; then $(MAKE) top-early; else echo "signoff/zomba_fe.toml missing"; exit 1; fi
+ci:
+	$(MAKE) -j $(CI_PARALLEL) --output-sync=target ci-steps
+
+ci-steps: $(CI_STEPS)
+
+ci-flow: lane-place test-flow-checks lane-equivalence check-floorplan test-check-floorplan lane-scan-shift test-scan-shift \
+	lane-early top-early
 
 versions:
 	@$(TOOL_VERSIONS)
