@@ -31,10 +31,11 @@ TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) -version; $(EQUIVALENCE) --ver
 # Layout options and checks beyond OpenROAD's, which the stages from the clock tree on source.
 LAYOUT_HOOKS = $(ROOT)/tools/layout_hooks.tcl
 
-# Simulator of the scan shift test: top module, file list.
+# Simulator of the scan shift tests and the checks under the simulator, on THREADS threads at
+# most: top module, file list.
 SIMULATION = poppy
 define SIMULATE_CMD
-$(SIMULATION) sim -nospecify --top $(1) -f $(2)
+$(SIMULATION) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
 endef
 
 # Simulator of a bench run on RTL or netlists, on THREADS threads at most: top module, file list.
