@@ -506,20 +506,14 @@ revision, one tie cell a bit beside the host interface's spares, and a
 metal-only change sets them through a spare inverter, so that software
 reads which metal revision it runs on.
 
-Release 1.1.1 is metal revision 1 on the base layers of release 1.1 and
-reads 0x5A4F_1101 (release 1.1 reads 0x5A4F_1100). It changes one rule. A
-saturated output sample sets SATURATE only if it is written into the output
-FIFO, and a dropped one sets OVERFLOW alone, where release 1.1 set both.
-Host software reads ID bits 7:0 to learn which rule holds (interface
-document, section 'Metal revision'). The change takes two NOR2, one NAND2,
-one inverter and one flip-flop from the spares near each lane's output FIFO,
-and one inverter from the host interface's spares for bit 0 of the revision.
-
-For the chip, the lane's Liberty views and GDS change, and so do the top's
-GDS and Liberty views. The LEF abstracts of both levels equal those of
-release 1.1 line by line (``make handoff`` checks both), and no port, pin
-shape or outline moves, so the chip's floorplan and routing to the block
-stay as they are.
+Release 1.1.1 was metal revision 1 on the base layers of release 1.1. It
+changed one rule: a saturated output sample sets SATURATE only if it is
+written into the output FIFO, and a dropped one sets OVERFLOW alone, where
+release 1.1 set both. From the base of release 1.2 that rule is in the RTL,
+and ID reads 0x5A4F_1200. Bits 15:8 give the base-layer release and bits 7:0
+the metal revision, so host software tells 0x5A4F_1100 (release 1.1),
+0x5A4F_1101 (release 1.1.1) and 0x5A4F_1200 apart, and with them the
+SATURATE rule (interface document, section 'Identification').
 
 Test
 ----
@@ -603,8 +597,7 @@ odd.
 * ``scan_mode`` is static during test. The block is reset once before test.
 * The reset synchronizers, the clock controllers and the first stages of the
   synchronizers are not scanned, and the memories are not in the chains.
-  Nor is each lane's ``clamp_written`` register of metal revision 1, which
-  drives ``stat_clamp`` and is built from a spare flip-flop.
+  Nor are the spare flip-flops.
 
 Path latency
 ------------

@@ -160,8 +160,9 @@ FIFO sets the carrier's bit in SATURATE. A sample that finds the FIFO full is
 dropped and sets the carrier's bit in OVERFLOW alone, saturated or not, and
 the samples already in the FIFO are kept. SATURATE therefore counts only
 samples that the stream carries, and the host can tell a clipped output from
-a lost one. This is the rule of metal revision 1 (release 1.1.1). Release 1.1
-also set SATURATE for a dropped sample (see 'Metal revision').
+a lost one. This rule holds from release 1.1.1 on. Releases 1.0 and 1.1 also
+set SATURATE for a dropped sample, and software tells them apart by the ID
+register (see 'Identification').
 
 Timebase strobe
 ---------------
@@ -221,18 +222,25 @@ names the reset that sets the field.
      - Contents
    * - 0x000
      - ID
-     - 31:8
+     - 31:16
      - R
-     - 0x5A4F_11
+     - 0x5A4F
      -
-     - device code 0x5A4F and base-layer release 1.1
-   * - 0x000
-     - ID
+     - device code
+   * -
+     -
+     - 15:8
+     - R
+     - 0x12
+     -
+     - base-layer release, in binary-coded decimal
+   * -
+     -
      - 7:0
      - R
-     - 0x01
+     - 0x00
      -
-     - metal revision, 1 in release 1.1.1 and 0 in release 1.1
+     - metal revision, from one tie cell a bit
    * - 0x004
      - CTRL
      - 0
@@ -353,28 +361,51 @@ configuration is cleared, so the next commit applies them.
 
 The path table is not reset. After power-up both pages hold unknown values.
 
-Metal revision
+Identification
 ~~~~~~~~~~~~~~
 
-ID bits 7:0 give the metal revision on the base layers of release 1.1.
-Software reads them to learn which SATURATE rule holds:
+ID names the layers that a device was made with. Bits 15:8 give the release
+of its base layers and bits 7:0 its metal revision on those base layers.
+Each bit of the metal revision comes from a tie cell of its own, so that a
+metal-only change sets it through a spare inverter, and it reads 0x00 until
+the first such change on a base. Software reads the whole register to learn
+which SATURATE rule holds:
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision
-     - ID
+   * - ID
+     - Release
+     - Base layers
+     - Metal revision
      - SATURATE rule
-   * - 1 (release 1.1.1)
-     - 0x5A4F_1101
-     - Set only by a saturated sample that is written into the output FIFO.
-       A dropped sample sets OVERFLOW alone.
-   * - 0 (release 1.1)
-     - 0x5A4F_1100
-     - Set by every saturated sample, also by one that is dropped on a full
-       FIFO, which then sets OVERFLOW and SATURATE together.
+   * - 0x5A4F_0100
+     - 1.0
+     - 1.0
+     - none
+     - every saturated sample
+   * - 0x5A4F_1100
+     - 1.1
+     - 1.1
+     - 0
+     - every saturated sample
+   * - 0x5A4F_1101
+     - 1.1.1
+     - 1.1
+     - 1
+     - written samples only
+   * - 0x5A4F_1200
+     - base of 1.2
+     - 1.2
+     - 0
+     - written samples only
 
-OVERFLOW follows the same rule in both revisions.
+Every saturated sample means that a saturated sample dropped on a full FIFO
+sets OVERFLOW and SATURATE together. Written samples only means that it sets
+OVERFLOW alone. Software therefore takes the first rule for 0x5A4F_0100 and
+0x5A4F_1100 and the second for every other ID, and a later metal revision n
+on the 1.2 base reads 0x5A4F_12nn. OVERFLOW follows the same rule in every
+release.
 
 Path-table fields
 ~~~~~~~~~~~~~~~~~

@@ -388,25 +388,25 @@ of 'Timing of a period'.
    * - ``write_q``, ``sample_q``
      - ``sum_done & write_allowed``, the rounded sample
      - 42
-   * - ``stat_clamp``
+   * - ``sample_clamp``
      - ``sum_done & write_allowed & (result_i[16] | result_q[16])``
      - 42
    * - ``stat_overflow``
      - ``write_q & full``
      - 43
-   * - ``clamp_written``
-     - ``write_q & !full & stat_clamp``
+   * - ``stat_clamp``
+     - ``write_q & !full & sample_clamp``
      - 43
 
 A sample is written at the edge after ``write_q`` rises if the FIFO is not
 full. Otherwise it is dropped and pulses ``stat_overflow`` alone, saturated
 or not, so a lane never pulses both flags for one sample and the host can
-tell a clipped output from a lost one. This rule holds from metal revision 1
-(release 1.1.1). ``clamp_written`` drives the lane's ``stat_clamp`` port.
-In release 1.1 the register ``stat_clamp`` drove that port directly, one
+tell a clipped output from a lost one. This rule holds from release 1.1.1
+on, where metal revision 1 built it from spares on the base layers of 1.1,
+and is part of the RTL from the base of release 1.2. In releases 1.0 and 1.1
+the flag of the saturated sample drove the ``stat_clamp`` port directly, one
 cycle after ``sum_done`` and ahead of the full check, so a dropped saturated
-sample pulsed both flags. The register keeps its name in revision 1, because
-the change is made in metal and the layout's registers keep theirs.
+sample pulsed both flags.
 
 Top ports
 ---------
@@ -479,7 +479,8 @@ resource while the core domain is in reset gets ERROR.
    * - 0x000
      - ID
      - R
-     - 0x5A4F_1101, bits 7:0 the metal revision (see below)
+     - 0x5A4F_1200: bits 15:8 the base-layer release, bits 7:0 the metal
+       revision (see below)
    * - 0x004
      - CTRL
      - R/W
@@ -547,11 +548,10 @@ The ID register names the device (0x5A4F in bits 31:16), the base-layer
 release (bits 15:8, in binary-coded decimal) and the metal revision (bits
 7:0). Each bit of the metal revision comes from a tie cell of its own, placed
 beside the host interface's spare cells, so that a metal-only change can
-invert any bit through a spare inverter. Metal revision 1 does this for bit
-0: the bit's tie-low cell drives a spare inverter beside it, and the
-inverter drives the bit's loads. Software reads bits 7:0 to learn which
-SATURATE rule holds, 0x00 for the rule of release 1.1 and 0x01 for that of
-release 1.1.1 (see 'Output FIFO'). Each release reads:
+invert any bit through a spare inverter. The bit's tie-low cell then drives
+a spare inverter beside it, and the inverter drives the bit's loads. Software
+reads the whole register to learn which SATURATE rule holds (see 'Output
+FIFO'). Each release reads:
 
 .. list-table::
    :header-rows: 1
@@ -569,9 +569,13 @@ release 1.1.1 (see 'Output FIFO'). Each release reads:
      - 0x5A4F_1101
      - base layers of 1.1, metal revision 1, SATURATE only for written
        samples
-   * - later metal-only change n on 1.1
-     - 0x5A4F_11nn
-     - the change sets the revision to n (2 to 255)
+   * - base of 1.2
+     - 0x5A4F_1200
+     - base layers of 1.2, metal revision 0, SATURATE only for written
+       samples in the RTL
+   * - metal-only change n on the 1.2 base
+     - 0x5A4F_12nn
+     - the change sets the revision to n (1 to 255)
 
 Commit
 ~~~~~~
@@ -665,9 +669,7 @@ ports carry ``scan_clk``.
 Scan chains 2k and 2k+1 at the top run through lane k's two chains, and
 chains 16 and 17 hold the top's own flip-flops. Reset synchronizers, the
 clock controllers and the first stages of synchronizers are not scanned.
-Spare flip-flops join no chain, so the ``clamp_written`` register that
-metal revision 1 builds in each lane from a spare is not scanned either. The
-1.1 register ``stat_clamp`` stays on its chain.
+Spare flip-flops join no chain.
 
 Floorplan
 ---------
@@ -837,15 +839,11 @@ rebalanced in metal. The cost is the clock pin load of 72 flops in the lane
 and 96 at the top. The flops are kept from repair only once the tree is
 built, because the tree builder refuses a kept sink.
 
-Metal revision 1 (release 1.1.1) uses spares of both levels. In each lane it
-takes two NOR2, one NAND2, one inverter and one ``DFFHQNx1`` from the
-cluster nearest the output FIFO, the flip-flop on the gated ``clk_core``
-branch, and builds the ``clamp_written`` register of 'Output FIFO'. The spare
-flip-flop has no reset, so ``fifo_core_run`` enters its next-state logic as
-one more term. It has only a QN output, which takes over the inverter that
-led from ``stat_clamp`` to the port's buffer. At the
-top, bit 0's tie-low cell of the metal revision drives one spare inverter
-beside the revision ties (see 'Register map').
+Metal revision 1 (release 1.1.1) built the SATURATE rule of 'Output FIFO'
+from two NOR2, one NAND2, one inverter and one ``DFFHQNx1`` of the cluster
+nearest each lane's output FIFO, and set bit 0 of the metal revision through
+one spare inverter at the top. From the base of release 1.2 the rule is in
+the RTL, so every spare of both levels is free again.
 
 doc/spare_cells.rst is generated from the delivered routed levels by
 scripts/spare_inventory.py (``make spare-cells-doc``). It lists each
