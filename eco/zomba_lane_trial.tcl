@@ -1,12 +1,16 @@
 # TRIAL OF THE METAL-ONLY PATH
-# Two spare inverters in series ahead of two of the three loads of net _05423_, so that the
-# logic is unchanged. The net's worst setup slack at SS was 490 ps (598 ps through these two
-# loads) and its hold slack at FF 62 ps, and the nearest cluster's inverters lie within 1.3 um.
-set net _05423_
-set loads {{_32246_ A1} {_32246_ C1}}
+# Two spare inverters in series between the output FIFO's sample-side run flag and every load of
+# its output, so that the logic is unchanged. The flag is on smp_clk, whose 4.07 ns period leaves
+# its paths room for the pair. It is found by its RTL name, so the trial holds on any build.
+set register [eco_register u_output_fifo.stream_run]
+set net [eco_net $register QN]
+set loads [lmap term [[eco_find_net $net] getITerms] {
+  expr {[$term isInputSignal] ? [list [[$term getInst] getName] [[$term getMTerm] getName]] : [continue]}
+}]
+set near [lmap load $loads {lindex $load 0}]
 
-set first [eco_spare inv {_32246_}]
-set second [eco_spare inv {_32246_}]
+set first [eco_spare inv $near]
+set second [eco_spare inv $near]
 eco_connect $first A $net
 eco_connect $first Y ${first}_out
 eco_connect $second A ${first}_out
