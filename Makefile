@@ -508,6 +508,13 @@ test-check-floorplan:
 		echo "check_floorplan failed, but not on the channel"; exit 1; }; \
 	echo "check_floorplan failed on the 12.05 um channel, as it must"
 
+# A pending row must give the figure measured now, so a stale one fails the placed lane.
+.PHONY: test-floorplan-pending
+test-floorplan-pending: $(LANE)/place/zomba_lane.odb
+	@$(call expect_failure,python3 scripts/check_floorplan.py --level zomba_lane --def $(LANE)/place/zomba_lane.def \
+		--settings $(LANE)/place/settings.json --pending tests/cases/floorplan_pending_stale,$(strip \
+		$(BUILD)/floorplan_pending.log),check_floorplan,lists zomba_lane_utilization at 59.9%)
+
 # BARRED CELLS
 # No placed cell may be on the dont-use list. The scan swap puts in the LVT SDFH twins of the
 # synthesized flops on purpose, while the list's SDF* keeps synthesis and the repairs off them.
@@ -613,8 +620,8 @@ ci:
 
 ci-steps: $(CI_STEPS)
 
-ci-flow: lane-place test-flow-checks lane-equivalence check-floorplan test-check-floorplan lane-scan-shift test-scan-shift \
-	lane-early top-early
+ci-flow: lane-place test-flow-checks lane-equivalence check-floorplan test-check-floorplan test-floorplan-pending \
+	check-dont-use test-check-dont-use lane-scan-shift test-scan-shift lane-early top-early
 
 versions:
 	@$(TOOL_VERSIONS)
