@@ -755,6 +755,10 @@ outline was fixed at RTL freeze:
   outline is fixed at 65.556 by 113.04 um (7,410 um2, 1.72 to 1), which the
   routed lane fills to 58% of its core. The lane floorplan takes it as its
   die and does not size it from the cell area.
+  Since placement keeps to the flow's dont-use list (base of release 1.2),
+  the placed lane fills 60.5% of its core, because the resizer can no
+  longer take cells down to the barred ``xp`` sizes. That miss is open
+  (runs/26).
 * Top: the lanes are stepped by 77.328 um, a whole number of sites
   (0.054 um) and of M5 tracks (0.048 um), so that the macro placer moves
   every lane alike onto the tracks and all seven channels are 11.772 um.
@@ -862,6 +866,16 @@ the 8 lane clock pins, the 38 macro clock pins (the 32 bank clocks and the
 ``rclk`` and ``wclk`` of each register file) and the top's registers. Each
 lane builds its own ``clk_core`` and ``smp_clk`` trees below the clock gate
 at its root.
+
+The core clock controller's own registers (the two stages of its shift
+synchronizer, ``func_enable`` and ``pulse_count``) hang on the root ahead of
+its gate. The tree builder balances them before the delay cells of the
+offset go in ahead of the gated tree, so they would come out about 50 ps
+before every other ``clk_core`` sink and set the skew (runs/24). The clock
+tree stage therefore delays them to the mean arrival of the gated
+``clk_core`` registers, as it does for the ``smp_clk`` and ``hclk`` roots.
+Every delay cell that the stage adds is a buffer, because the flow's
+dont-use list bars the HB delay cells.
 
 The targets hold across the hierarchy and are measured flat at SS with the
 5% late derate: insertion at most 595 ps at any sink, skew within 100 ps
