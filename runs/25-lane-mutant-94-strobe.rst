@@ -163,9 +163,12 @@ Not checked
 
 * Lane 94 has no unbounded proof. The bounded results hold only to their
   frames, and every clock edge takes at least one frame.
-* The cover and the caught mutant ran from scratch configs. ``formal/bad``
-  has no case in the lane harness, so ``make test-mutant-proofs`` does not
-  repeat them.
+* The cover ran from a scratch config and is not repeated. The caught
+  mutant's config is kept as ``formal/bad/lane_014_in_top.toml`` (budget
+  400 s), so ``make test-mutant-proofs`` repeats it on every CI run; there
+  it failed as it must in 143 s for the whole target::
+
+     mutant proof lane_014_in_top: failed on the bad input, as it must
 * The lane-ports proof of lane 94 and the in-top proofs of lane 96 and top
   26 and 91 did not get the spacing.
 * ``make mutant-proofs`` was not run as a whole.
