@@ -589,6 +589,15 @@ TAG_PULSES = ((2, 31, 1), (2, 26, 6))
 # one cycle only.
 RESTART_PULSES = ((2, 2, 20, 18, 1, 3), (2, 2, 20, 16, 1, 3))
 
+# Cycles from opening the held feeds to the first strobe, so that every input FIFO holds START_LEVEL
+# samples well before that strobe is captured and the strobe pops input sample 0. A strobe at once
+# would find the FIFOs empty and pop zero, and the start would move to the next strobe.
+START_FILL = 40
+
+# Periods on the page that the commit after a restart pulse takes. The first 21 outputs read the unknown
+# sample of the commit's period, and the other 19 check the page kept through the pulse.
+CARRIED_PERIODS = 40
+
 
 def run_reset_core(taps):
     generator = random.Random(13)
@@ -669,12 +678,9 @@ def run_reset_core(taps):
 
     # core pulses in the output FIFOs' restart, on a page that saturates every output
     for lead, to_strobe, to_release, to_pulse, held, to_commit in RESTART_PULSES:
-        # The commit after the pulse takes page 1, so the loud page must go to page 0.
-        if scenario.model.active_page == 0:
-            scenario.write_page(short_paths(generator, longest=20.0))
-            scenario.commit()
-            scenario.strobes(20)
-            scenario.drain()
+        # The commit after the pulse takes page 1, so the quiet page must stand there and the loud one
+        # go to page 0.
+        assert scenario.model.active_page == 1
         scenario.write_page([Path(delay_word(2.0 + p), 0, 65535, 0, 0) for p in range(PATHS)])
         scenario.commit()
         scenario.feed_shift(0xFF, 0)
@@ -712,10 +718,12 @@ def run_reset_core(taps):
         scenario.feed_set(0xFF, base)
         scenario.feed_shift(0xFF, 2, ahead=0)
         scenario.feed_limit_set(0xFF, FEED_OPEN)
-        scenario.write_page(short_paths(generator, longest=20.0))
-        scenario.commit()
-        scenario.strobes(20)
+        scenario.idle(START_FILL)
+
+        # quiet page kept through the pulse
+        scenario.strobes(CARRIED_PERIODS)
         scenario.drain()
+        scenario.read(STATUS, 0x2, 0x3)
         scenario.check_flags(underrun=0, overflow=0)
         base += 1000
     scenario.finish()
