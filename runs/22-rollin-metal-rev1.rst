@@ -269,6 +269,9 @@ RTL, and top 26, 100 and 109 pass at every delay. The commit after the
 pulse takes page 1, so the loud page must stand on page 0. The second pulse
 therefore commits a quiet page first. ``test=reset_core`` grows from 17 to
 23 us of simulated time, and its operations from 760 to 1,111.
+The quiet pages were later replaced: after each pulse the lanes now go on
+with the page kept through it, once the feeds have filled, and top 91 and
+lane 96 are still caught (runs/27).
 
 Top 109 needs a new request address without ``core_req_valid``. By our
 reading of the RTL this happens only when a core reset comes in the cycle
@@ -291,18 +294,19 @@ test-mutant-proofs`` still fails on both bad cases, as it must.
 Not run or not checked
 ----------------------
 
-* The ``lane_094`` configs no longer run. Their edit names line 80 of
-  ``rtl/lane/output_fifo.sv``, and the reset of ``stat_overflow`` moved to
-  line 81 with the new register's declaration. Lane 94 keeps its number in
-  this draw.
+* The ``lane_094`` configs did not run in this record. Their edit named
+  line 80 of ``rtl/lane/output_fifo.sv``, and the reset of ``stat_overflow``
+  moved to line 81 with the new register's declaration. Lane 94 keeps its
+  number in this draw, and runs/25 moved the edit and ran both configs.
 * ``make mutant-proofs`` as a whole, ``make ci`` and the sign-off command's
   gate-level runs were not run. No layout was built, and the top was not
   proved against release 1.1.1. Its RTL differs there in the ID alone.
 * A first form of the second pulse left out the quiet page after each
   pulse, so that the lanes went on with the page that the pulse's commit
   took. It failed on the unmutated RTL: an output after the first pulse
-  differed from the model (carrier 0, period line 385). We did not find out
-  whether the model or the RTL is wrong there.
+  differed from the model (carrier 0, period line 385). The RTL was right
+  and the case wrong: it expected input sample 0 at a strobe that must pop
+  zero before the feeds have filled (runs/27).
 * Every restart pulse is exact to one cycle. A change of the path engine's
   or the lane's latency moves the record to another stage, and the case
   then passes on its mutant without a warning. A tag kept in stages 0 to
