@@ -261,41 +261,54 @@ class Level:
         self.total_mw = sums["total"]
 
     # GROUPS
+    # Each row holds the instance count and its internal, switching and leakage power in mW. A
+    # memory's power.macro_mw stands in its internal column.
     def group_table(self):
         order = ["Clock tree buffers and inverters", "Clock gates", "Register clock pins", "Registers, data",
                  "Combinational logic"] + ["%s (estimate)" % cell for cell in MEMORIES] + \
                 ["Lanes (the lane's own run)"] + ["Leakage, %s cells" % flavour for flavour in THRESHOLDS.values()]
-        rows = collections.OrderedDict((label, [0, 0.0, 0.0]) for label in order)
+        rows = collections.OrderedDict((label, [0, 0.0, 0.0, 0.0]) for label in order)
 
-        def add(label, count, dynamic, leakage):
-            entry = rows.setdefault(label, [0, 0.0, 0.0])
+        def add(label, count, internal, switching, leakage):
+            entry = rows[label]
             entry[0] += count
-            entry[1] += dynamic
-            entry[2] += leakage
+            entry[1] += internal
+            entry[2] += switching
+            entry[3] += leakage
 
         for row in self.rows.values():
-            dynamic = (row["internal_w"] + row["switching_w"]) * 1e3
+            internal = row["internal_w"] * 1e3
+            switching = row["switching_w"] * 1e3
             group = row["group"]
             if group == "clock tree":
-                add("Clock tree buffers and inverters", 1, dynamic, 0.0)
+                add("Clock tree buffers and inverters", 1, internal, switching, 0.0)
             elif group == "clock gate":
-                add("Clock gates", 1, dynamic, 0.0)
+                add("Clock gates", 1, internal, switching, 0.0)
             elif group == "register":
-                add("Register clock pins", 0, row["clock_w"] * 1e3, 0.0)
-                add("Registers, data", 1, dynamic - row["clock_w"] * 1e3, 0.0)
+                add("Register clock pins", 0, row["clock_w"] * 1e3, 0.0, 0.0)
+                add("Registers, data", 1, internal - row["clock_w"] * 1e3, switching, 0.0)
             elif group == "logic":
                 if row["total_w"] > 0.0 or not re.match(r"(FILLER|TAPCELL|DECAP)", row["cell"]):
-                    add("Combinational logic", 1, dynamic, 0.0)
+                    add("Combinational logic", 1, internal, switching, 0.0)
             elif group in MEMORIES:
-                add("%s (estimate)" % group, 1, dynamic + self.extra_mw(row), row["leakage_w"] * 1e3)
+                add("%s (estimate)" % group, 1, internal + self.extra_mw(row), switching, row["leakage_w"] * 1e3)
             elif group in HARDENED:
-                add("Lanes (the lane's own run)", 1, self.extra_mw(row), 0.0)
+                add("Lanes (the lane's own run)", 1, self.extra_mw(row), 0.0, 0.0)
             if group not in MEMORIES and group not in HARDENED and row["leakage_w"] > 0.0:
                 flavour = threshold(row["cell"])
                 if flavour is None:
                     raise InputError("no threshold voltage in cell %s of %s" % (row["cell"], row["instance"]))
-                add("Leakage, %s cells" % flavour, 0, 0.0, row["leakage_w"] * 1e3)
-        return collections.OrderedDict((label, entry) for label, entry in rows.items() if entry != [0, 0.0, 0.0])
+                add("Leakage, %s cells" % flavour, 0, 0.0, 0.0, row["leakage_w"] * 1e3)
+        return collections.OrderedDict((label, entry) for label, entry in rows.items() if any(entry))
+
+    def register_names(self, count):
+        table = collections.defaultdict(lambda: [0, 0.0])
+        for row in self.rows.values():
+            if row["group"] == "register":
+                base = re.sub(r"\[\d+\]", "[*]", row["instance"].split("$")[0])
+                table[base][0] += 1
+                table[base][1] += row["clock_w"] * 1e3
+        return sorted(table.items(), key=lambda item: -item[1][1])[:count]
 
     def buffer_table(self):
         kinds = collections.OrderedDict([
@@ -475,21 +488,25 @@ def share(value, total):
 def group_section(level, title):
     rows = level.group_table()
     body = []
-    clock = sum(rows[label][1] for label in ("Clock tree buffers and inverters", "Clock gates", "Register clock pins")
-                if label in rows)
-    for label, (count, dynamic, leakage) in rows.items():
-        total = dynamic + leakage
-        body.append([label, "%d" % count if count else "", mw(total), share(total, level.total_mw)])
-    body.append(["Clock network (the first three rows)", "", mw(clock), share(clock, level.total_mw)])
-    body.append(["Total", "", "**%s**" % mw(level.total_mw), "100%"])
-    text = "%s\n%s\n\n%s" % (title, "~" * len(title),
-                             list_table(["Group", "Instances", "Power (mW)", "Share"], body, [46, 14, 20, 20]))
+    clock = sum(sum(rows[label][1:]) for label in ("Clock tree buffers and inverters", "Clock gates",
+                                                   "Register clock pins") if label in rows)
+    for label, (count, internal, switching, leakage) in rows.items():
+        total = internal + switching + leakage
+        body.append([label, "%d" % count if count else "", mw(internal), mw(switching), mw(leakage), mw(total),
+                     share(total, level.total_mw)])
+    body.append(["Clock network (the first three rows)", "", "", "", "", mw(clock), share(clock, level.total_mw)])
+    body.append(["Total", "", "", "", "", "**%s**" % mw(level.total_mw), "100%"])
+    headers = ["Group", "Instances", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)", "Share"]
+    text = "%s\n%s\n\n%s" % (title, "~" * len(title), list_table(headers, body))
     if not level.lanes_in_report and level.lanes:
         text += ("\nThe sign-off run of this level gave %.3f mW without its lanes, whose own run gives %.3f mW "
                  "each.\n" % (level.figures["power_mw"], level.lane_mw))
     registers = [[label, "%d" % count, mw(power)] for label, (count, power) in level.enabled_registers().items()]
+    names = [["``%s``" % name, "%d" % count, mw(power)] for name, (count, power) in level.register_names(10)]
     buffers = [[label, "%d" % count, mw(power)] for label, (count, power) in level.buffer_table().items()]
     text += "\n" + list_table(["Register clock pins by kind", "Registers", "Power (mW)"], registers, [60, 20, 20])
+    text += "\n" + list_table(["Register clock pins, largest ten by name", "Registers", "Power (mW)"], names,
+                              [60, 20, 20])
     text += "\n" + list_table(["Cells added by the layout", "Instances", "Power (mW)"], buffers, [60, 20, 20])
     return text
 
