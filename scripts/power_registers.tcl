@@ -1,5 +1,3 @@
-# Run as: openroad -exit scripts/power_registers.tcl, with POWER_RUN naming the sign-off power
-# folder and POWER_OUT the folder for registers.tsv and connections.tsv.
 set run [file normalize $::env(POWER_RUN)]
 set out [file normalize $::env(POWER_OUT)]
 file mkdir $out
