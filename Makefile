@@ -613,6 +613,7 @@ bench-signoff-top:
 CI_PARALLEL := 3
 CI_STEPS := bench-signoff-lane bench-signoff-top model-test check-cases bench-assertions test-bench-assertions \
 	test-bench-saturate test-handoff-manifest test-skew-schedule-doc test-spare-inventory test-netlist-equivalence \
+	test-power-groups \
 	mutant-proof-top_012_in_top test-mutant-proofs ci-flow
 
 ci:

@@ -10,11 +10,7 @@ POWER_RUN ?= runs/23
 
 .PHONY: power-signoff power-groups test-power-groups
 
-# The bench reads its cases from the patched copy of metal revision 1 unless told otherwise, and a
-# build of the base has no such copy, so the cases are linked there when it is missing.
 power-signoff:
-	@test -e $(BUILD)/rev1/src/tests/cases || \
-		{ mkdir -p $(BUILD)/rev1/src/tests && ln -s $(ROOT)/tests/cases $(BUILD)/rev1/src/tests/cases; }
 	signoff run signoff/zomba_lane.toml --only power -j $(JOBS) --out $(POWER_LANE)
 	signoff run signoff/zomba_fe.toml --only power -j $(JOBS) --out $(POWER_TOP)
 

@@ -21,9 +21,9 @@ revision's flow makes that copy::
    ERROR power        0 of 1 items passed, 336 s
            error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: no operations or expected outputs read for workload
 
-We linked that folder to ``tests/cases``, whose files at head are the patched ones, and
-``make power-signoff`` makes the link when the folder is missing. The bench's default should
-name ``tests/cases`` now that the patch is in the sources.
+We linked that folder to ``tests/cases``, whose files at 89a9837 are the patched ones. The
+bench reads ``tests/cases`` again since commit b6cd819, so the link is no longer needed and
+``make power-signoff`` does not make it.
 
 The top's run leaves the lanes out. It takes a hardened block's power only from a whole passing
 run of the block, and the lane's run here judged power alone. Naming the lane's folder as the
