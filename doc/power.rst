@@ -624,7 +624,7 @@ Savings are by the figures above, on the chip's 312.4 mW, and none of them has b
    * - Lane stages clocked only with a record
      - 5.1 to 7.0 mW (1.6% to 2.2%)
      - about 14 gates a lane, each enabled by the tag one stage ahead; a tree rebuilt below the
-       gates in the 58% lane; the tags' timing to the gate enables; new mutants on the enables
+       gates in a lane already at 60.5% placed utilization (runs/26); the tags' timing to the gate enables; new mutants on the enables
    * - Load enables as clock gates (output FIFO words, configuration registers)
      - 2.9 mW (0.9%)
      - clock gates inferred in synthesis, eight of them on the FIFO's words; the equivalence proof
