@@ -127,14 +127,14 @@ runs: "no operations or expected outputs read". The patch had made the
 bench read its case files from the patched copy under ``build/rev1/src``,
 which no longer exists at these sources. The bench reads ``tests/cases``
 again, and the ``+cases`` override, which only that copy used, is gone
-(7e7390b).
+(b6cd819).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - 89a9837
-     - 328ba15
+     - c5a4405
    * - sign-off bench, lane
      - 0 of 12 runs
      - 16 of 16 items, bench_cycles 12,535, 61.44 Msps
@@ -162,7 +162,7 @@ each ID read (7 of 4,303 checks), for example::
 Mutants and coverage
 --------------------
 
-The first draws ran on 7e7390b, the second on 328ba15 with the case below.
+The first draws ran on b6cd819, the second on c5a4405 with the case below.
 The case changed no draw: every mutant kept its number and change.
 
 .. list-table::
@@ -170,8 +170,8 @@ The case changed no draw: every mutant kept its number and change.
 
    * - Level
      - Draw
-     - Before (7e7390b)
-     - After (328ba15)
+     - Before (b6cd819)
+     - After (c5a4405)
      - Bar
    * - lane
      - all modules

@@ -17,8 +17,8 @@ Runs, at 4 threads, on 2026-12-26:
   in both, which gave the lane's hold slack of both records again;
 * three trials on copies of the 1.1 builds, described below;
 * the 1.2 base, a clone of commit d96c33e with the dont-use list of runs/26
-  (commits b59f81d and a2bed6c), from the RTL to the final top and ``make
-  check-clocks``, before and after the fix (commit d498723).
+  (commits 8da9d8d and a99e064), from the RTL to the final top and ``make
+  check-clocks``, before and after the fix (commit 0b54ed2).
 
 Where the skew lies
 -------------------
@@ -180,7 +180,7 @@ Fix for 1.2
 The clock tree stage now delays the registers ahead of the core gate,
 after the offset's delay cells, until their mean arrival meets that of the
 clk_core registers behind the gate, as it already does for the smp_clk and
-hclk roots (commit d498723). On the 1.2 base with the dont-use list
+hclk roots (commit 0b54ed2). On the 1.2 base with the dont-use list
 (runs/26), whose buffer-only delay cells had widened the gap to 92.4 ps,
 three BUFx4 did it::
 

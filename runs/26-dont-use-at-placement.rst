@@ -24,7 +24,7 @@ Change
 
 * The placement stage sets the list as the later stages do. The Makefile
   passes ``DONT_USE`` to the floorplan, placement and abstract stages, and
-  the placement stamps of both levels hold it (commit b59f81d).
+  the placement stamps of both levels hold it (commit 8da9d8d).
 * Stages that name their own masters check them against the list: the
   spares, the scan lockups and output buffers, the port buffers, the tree's
   buffers and root buffer, and the macro clock delay cells and trim sizes.
@@ -43,7 +43,7 @@ Change
   runs it on the placed lane and, where it is built, the placed top. ``make
   test-check-dont-use`` runs it on ``tests/cases/dont_use_barred.def``
   (an RVT scan flop and an HB delay cell), where it must fail
-  (commit a2bed6c).
+  (commit a99e064).
 
 Results
 -------
@@ -97,7 +97,7 @@ Results
      - 528 cells
 
 Both levels ran on to the final stage with the list applied (commit
-a2bed6c). Their final DEFs hold no barred cell but the scan twins and the
+a99e064). Their final DEFs hold no barred cell but the scan twins and the
 half-site fill cells, which the final stage places and the check does not
 judge. The final lane reads +9.4 ps setup at SS and +9.7 ps hold at FF,
 the final top +74.4 ps and +10.1 ps. Synthesis to the placed top took
@@ -125,8 +125,8 @@ Open
 * At the top the buffer-only delay cells put more delay ahead of the gated
   tree than the HB cells did, and the five registers ahead of the core gate
   stay where the tree builder put them, so skew apart from the scheduled
-  offsets read 92.4 ps at SS at commit a2bed6c (limit 100 ps). Commit
-  d498723 brings it to 44.7 ps (runs/24).
+  offsets read 92.4 ps at SS at commit a99e064 (limit 100 ps). Commit
+  0b54ed2 brings it to 44.7 ps (runs/24).
 * ``make ci-flow`` does not run ``check-dont-use`` or
   ``test-check-dont-use`` yet. Its other steps ran one by one on this build
   and passed: the stage checks on their four faults, the proof of the
