@@ -11,8 +11,12 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``12-clean-signoff.rst``, ``13-release.rst``, ``14-mutant-proofs.rst``,
 ``15-metal-eco-trial.rst``, ``16-trim-trial.rst``,
 ``17-release-1.1-record.rst``, ``18-release-1.1-release.rst``,
-``19-lane-mutants-94-96.rst``, ``20-release-1.1.1-record.rst``, ``21-release-1.1.1-release.rst``. From runs/11 on, every layout step ran at 4
-threads and the sign-off command at 4 cores (the top's sign-off of runs/11
+``19-lane-mutants-94-96.rst``, ``20-release-1.1.1-record.rst``,
+``21-release-1.1.1-release.rst``, ``22-rollin-metal-rev1.rst``,
+``23-power-by-group.rst``, ``24-clock-tree-since-1.0.rst``,
+``25-lane-mutant-94-strobe.rst``, ``26-dont-use-at-placement.rst``,
+``27-reset-core-restart-page.rst``, ``28-base-1.2-layout.rst``. From
+runs/11 on, every layout step ran at 4 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
 .. list-table::
@@ -591,4 +595,124 @@ at 6).
      - +6.0, +10.2
      - 
      - 0
+     - 
+   * - 22
+     - c5a4405 (bench, draws), e661235
+     - both
+     - roll-in of metal revision 1: lane proved equal to the patched lane of v1.1.1; bench passes at both levels; mutants lane 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20; coverage lane 100%, 100%, top 99.3%, 97.9%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 23
+     - 89a9837 (tables b79d169)
+     - both
+     - sign-off power at TT in the workload on head's RTL with the 1.1 flow: lane 14.062 mW, top 312.36 mW with its lanes (199.86 mW from the top's own run without them), memories an estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 24
+     - 464a012, fresh clone
+     - both
+     - make lane-views top-final, check-clocks: skew 53.5 ps SS, 40.0 FF
+     - +19.2 (top)
+     - 0
+     - +10.1 (lane)
+     - 
+     - 0
+     - 
+   * - 24
+     - fc5bf22 (v1.1), fresh clone
+     - both
+     - the same, final DEFs equal release 1.1's: skew 78.8, 56.8; lane hold +6.0 (rec_gain[15] to gain_q[15])
+     - +63.0 (top)
+     - 0
+     - +6.0 (lane)
+     - 
+     - 0
+     - 
+   * - 24
+     - 1.1 copy with the fix
+     - top
+     - final, trial: skew 35.8 SS, 37.0 FF
+     - +57.7
+     - 0
+     - +10.5
+     - 
+     - 0
+     - 
+   * - 24
+     - 0b54ed2
+     - top
+     - final, check-clocks: skew 44.7 SS, 36.0 FF
+     - +64.3
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 
+   * - 25
+     - 89a9837 (RTL)
+     - lane
+     - lane mutant 94 in the top's wiring under the specified strobe spacing: undecided (PDR 1,200 s, frame 77), no difference within 80 frames; still argued
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 26
+     - 89a9837
+     - lane
+     - placement, 10,068 barred cells
+     - +34.8
+     - 0
+     - 
+     - 
+     - 
+     - 4,098
+   * - 26
+     - 89a9837
+     - top
+     - placement, 8,815 barred cells
+     - +49.9
+     - 0
+     - 
+     - 
+     - 
+     - 5,235
+   * - 26
+     - a99e064
+     - lane
+     - placement, no barred cell, floorplan check 60.5% (open)
+     - +30.5
+     - 0
+     - 
+     - 
+     - 
+     - 4,245
+   * - 26
+     - a99e064
+     - top
+     - placement, no barred cell
+     - +63.8
+     - 0
+     - 
+     - 
+     - 
+     - 5,082
+   * - 27
+     - 285f918
+     - both
+     - bench: the first form of the second restart pulse traced to the case's start; 12 of 12 bench runs, sign-off bench 18 of 18 top and 16 of 16 lane, mutants top 28 of 30 and 18 of 20, lane 28 of 30 and 17 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
      - 
