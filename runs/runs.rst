@@ -716,3 +716,23 @@ at 6).
      - 
      - 
      - 
+   * - 28
+     - 21f7cdb, fresh clone
+     - lane
+     - final, sign-off slack, electrical and clocks; own checks pass, utilization open
+     - +14.3
+     - 0
+     - +9.2
+     - 
+     - 
+     - 4,319
+   * - 28
+     - 21f7cdb, fresh clone
+     - top
+     - final, sign-off slack, electrical and clocks; own checks pass, skew 44.7 ps SS
+     - +70.4
+     - 0
+     - +9.6
+     - 
+     - 
+     - 5,121
