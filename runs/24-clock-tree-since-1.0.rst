@@ -11,7 +11,7 @@ Runs, at 4 threads, on 2026-12-26:
 * fresh clones of commit 464a012 (the build of runs/12) and of tag v1.1,
   each ``make lane-views top-final`` from the RTL, about 8 minutes each.
   The final DEFs of the 1.1 build equal those of release 1.1 by SHA-256
-  (``REV1_BASE_SUMS``);
+  (the sums that the flow of tag v1.1.1 checks);
 * ``make check-clocks`` in both, which gave the records' figures again;
 * ``make lane-gds`` and ``signoff run signoff/zomba_lane.toml --only slack``
   in both, which gave the lane's hold slack of both records again;
