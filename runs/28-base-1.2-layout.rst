@@ -92,3 +92,16 @@ Not run: the sign-off command as a whole (design, bench, gate-level runs,
 equivalence, routing, DRC, LVS, power, static drop and the record), so head
 is not signed off. The power figures of the base come from the 1.1 flow on
 commit 89a9837 (runs/23), not from this build.
+
+CI on the base
+--------------
+
+``.ci/run`` ran on a clean clone of commit d93e98b with an empty home
+folder, with the machine otherwise idle, and exited 0 after 504 s. Its
+sign-off bench runs give the coverage and mutant figures of the bench as
+it is locked for release 1.2::
+
+   zomba_lane  PASS coverage 3 of 3, PASS mutants 2 of 2: lines 100.0%, branches 100.0%, mutants 93.3%, control 85.0%
+   zomba_fe    PASS coverage 3 of 3, PASS mutants 2 of 2: lines 99.3%, branches 97.9%, mutants 93.3%, control 90.0%
+
+The top's mutant run, 502 s, is the longest step.
