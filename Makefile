@@ -20,6 +20,8 @@ help:
 	@echo "         spare-cells spare-cells-doc top-picture handoff signoff"
 	@echo "         top-trim-trial lane-metal-eco-trial test-lane-metal-eco-moved mutant-proofs"
 	@echo "         netlist-equivalence test-netlist-equivalence test-bench-saturate"
+	@echo "         check-dont-use test-check-dont-use test-floorplan-pending"
+	@echo "         rollin-equivalence test-rollin-equivalence power-signoff power-groups test-power-groups"
 
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
