@@ -354,9 +354,11 @@ Groups
 
 The memory rows are the Liberty power of each macro plus the limits' ``power.macro_mw``
 (2.0 mW a bank, 1.0 mW a register file). The lanes' row is eight times the lane's own run.
-The sign-off command's run of the top gave 199.86 mW, because it takes a hardened block's power
-only from a whole passing run of that block, and the lane's run here judged power alone. Its
-clock, sequential and combinational figures are the sums of the rows above, leakage included.
+The sign-off command's power run of the top gave 199.86 mW while the lane had only a power
+run, because it takes a hardened block's power from a whole run of that block. After a whole
+lane run on the same layout it counted the lanes itself and gave 312.36 mW, the sum above
+(runs/23). Its clock, sequential and combinational figures are the sums of the rows above,
+leakage included.
 
 Blocks
 ~~~~~~

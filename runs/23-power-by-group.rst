@@ -37,6 +37,20 @@ So the top's total is its own run's 199.86 mW plus eight times the lane's 14.062
 sign-off command would add them after a whole lane run. That copy of the configuration was not
 kept.
 
+We then ran the whole sign-off of the lane on the same layout (``signoff run
+signoff/zomba_lane.toml -j 6``, 781 s) and the top's power check again (``--only power --out
+build/signoff/power_top_full``). The lane passed 27 checks and failed only the record, whose
+rows are still those of release 1.1::
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail wire_length_um: 1.0392e+05, recorded as 1.066e+05 (within 2.13e+03)
+   SIGNOFF FAIL zomba_lane (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+With that run in place the top's check counted the lanes itself, and gave the tables' sum::
+
+   note: each zomba_lane counts with the 14.06 mW of its own run
+   figures: power_mw=312.36
+
 Report lines::
 
    PASS  power        4 of 4 items passed, 471 s
