@@ -33,10 +33,21 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out_dir/stages
+# POWER
+# With a dump of the workload at the ports, power has a weight beside area and the cells are
+# chosen by what switches. Every clock gate stands in the RTL, so none is inferred.
+set_clock_gating -off
+set power_options {}
+if {[info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""} {
+  read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) $::env(SYNTH_ACTIVITY)
+  set power_options [list -power $::env(SYNTH_POWER_WEIGHT)]
+}
+
+synthesize -stages $out_dir/stages {*}$power_options
 
 # RESULTS
 write_netlist $out_dir/$top.v
-report_results > $out_dir/results.rpt
+report_results -power > $out_dir/results.rpt
+report_power > $out_dir/power.rpt
 report_cell_usage -flat > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/checks.rpt

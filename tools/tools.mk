@@ -46,6 +46,12 @@ define SIMULATE_CMD
 $(SIMULATION) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
 endef
 
+# Simulator run with a second top beside the bench, the one that dumps the workload's activity:
+# tops, file list.
+define SIMULATE_DUMP_CMD
+$(SIMULATION) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) $(foreach top,$(1),--top $(top)) -f $(2)
+endef
+
 # Simulator of a bench run on RTL or netlists, on THREADS threads at most: top module, file list.
 define SIMULATE_BENCH_CMD
 $(SIMULATION) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
