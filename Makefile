@@ -5,13 +5,13 @@ THREADS ?= 4
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help ci model-test check-cases bench-signoff handoff signoff lane-synth lane-floorplan lane-place lane-abstract lane-equivalence lane-early \
+.PHONY: FORCE help ci model-test check-cases bench-signoff handoff signoff lane-activity lane-synth lane-floorplan lane-place lane-abstract lane-equivalence lane-early \
 	top-synth top-floorplan top-place top-early check-floorplan test-check-floorplan \
 	test-flow-checks lane-scan-shift test-scan-shift top-scan-shift test-top-scan-shift ci-flow clean-lane clean-top \
 	lane-cts lane-route lane-final lane-gds lane-views top-cts top-route top-eco top-trim top-final top-gds top-views top-picture
 
 help:
-	@echo "targets: lane-synth lane-floorplan lane-place lane-abstract lane-equivalence"
+	@echo "targets: lane-activity lane-synth lane-floorplan lane-place lane-abstract lane-equivalence"
 	@echo "         top-synth top-floorplan top-place check-floorplan ci-flow"
 	@echo "         lane-scan-shift test-check-floorplan test-flow-checks test-scan-shift"
 	@echo "         top-scan-shift test-top-scan-shift"
@@ -101,14 +101,40 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(2) SYNTH_LIBS="$(3)" SYNTH_DONT_USE="
 # delivered lane takes the RTL's defaults.
 LANE_PARAMETERS ?=
 
-$(LANE)/synth/inputs.sha: FORCE $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk flow/cell_count.py
-	$(call update_stamp,$(SS_LIBS) $(DONT_USE) $(LANE_PARAMETERS))
+# WORKLOAD ACTIVITY
+# The bench's workload run on the RTL, with lane 0's ports dumped, as the sign-off command's power
+# check takes its activity from lane 0 in that run. Synthesis of the lane weighs power by it:
+# 1% of the lane's power counts as much as LANE_POWER_WEIGHT % of its area (runs/38).
+LANE_ACTIVITY := $(LANE)/activity/lane_ports.vcd
+LANE_ACTIVITY_RUN := +test=workload +period_ns=0.8889
+LANE_POWER_WEIGHT := 1
+ACTIVITY_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv tb/*.sv tb/models/*.v)) \
+	$(sort $(wildcard tests/cases/workload_*.hex)) design.json scripts/bench_runs.py flow/activity_dump.sv
+
+$(LANE)/activity/inputs.sha: FORCE $(ACTIVITY_INPUTS) tools/tools.mk
+	$(call update_stamp,$(LANE_ACTIVITY_RUN))
+
+$(LANE_ACTIVITY): $(LANE)/activity/inputs.sha
+	@echo "workload activity: zomba_lane"
+	python3 scripts/bench_runs.py design.json files > $(LANE)/activity/files.f
+	for file in $(sort $(wildcard tb/models/*.v)) flow/activity_dump.sv; do echo $$file >> $(LANE)/activity/files.f; done
+	@rm -f $@; $(call SIMULATE_DUMP_CMD,zomba_fe_tb activity_dump,$(LANE)/activity/files.f) $(LANE_ACTIVITY_RUN) \
+		+activity_vcd=$@ > $(LANE)/activity/sim.log 2>&1 || { tail -5 $(LANE)/activity/sim.log; exit 1; }
+	@test "$$(tail -1 $(LANE)/activity/sim.log)" = "BENCH PASS" && test -s $@ \
+		|| { echo "FAIL workload activity: no passing run or no dump"; tail -5 $(LANE)/activity/sim.log; exit 1; }
+
+lane-activity: $(LANE_ACTIVITY)
+
+$(LANE)/synth/inputs.sha: FORCE $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk flow/cell_count.py \
+		$(LANE_ACTIVITY)
+	$(call update_stamp,$(SS_LIBS) $(DONT_USE) $(LANE_PARAMETERS) $(LANE_POWER_WEIGHT))
 
 $(LANE)/synth/zomba_lane.v: $(LANE)/synth/inputs.sha
 	rm -rf $(LANE)/synth/stages
 	@echo "synthesis: zomba_lane"
 	@$(call synth_env,zomba_lane,$(LANE)/synth,$(SS_LIBS),,$(LANE_SOURCES),$(LANE_SDC),$(LANE_PARAMETERS)) \
-		$(SYNTH_CMD) > $(LANE)/synth/synth.log 2>&1 || { tail -20 $(LANE)/synth/synth.log; exit 1; }
+		SYNTH_ACTIVITY=$(LANE_ACTIVITY) SYNTH_ACTIVITY_SCOPE=zomba_fe_tb/dut/u_lane_0 \
+		SYNTH_POWER_WEIGHT=$(LANE_POWER_WEIGHT) $(SYNTH_CMD) > $(LANE)/synth/synth.log 2>&1 || { tail -20 $(LANE)/synth/synth.log; exit 1; }
 	python3 flow/cell_count.py $(LANE)/synth/cell_usage.rpt > $(LANE)/synth/cells.json
 	@cat $(LANE)/synth/cells.json
 
