@@ -8,14 +8,14 @@ include tools/tools.mk
 .PHONY: FORCE help ci model-test check-cases bench-signoff handoff signoff lane-activity lane-synth lane-floorplan lane-place lane-abstract lane-equivalence lane-early \
 	top-synth top-floorplan top-place top-early check-floorplan test-check-floorplan \
 	test-flow-checks lane-scan-shift test-scan-shift top-scan-shift test-top-scan-shift ci-flow clean-lane clean-top \
-	lane-cts lane-route lane-final lane-gds lane-views top-cts top-route top-eco top-trim top-final top-gds top-views top-picture
+	lane-cts lane-route lane-recovery test-vt-recovery lane-final lane-gds lane-views top-cts top-route top-eco top-trim top-final top-gds top-views top-picture
 
 help:
 	@echo "targets: lane-activity lane-synth lane-floorplan lane-place lane-abstract lane-equivalence"
 	@echo "         top-synth top-floorplan top-place check-floorplan ci-flow"
 	@echo "         lane-scan-shift test-check-floorplan test-flow-checks test-scan-shift"
 	@echo "         top-scan-shift test-top-scan-shift"
-	@echo "         lane-cts lane-route lane-final lane-gds lane-views"
+	@echo "         lane-cts lane-route lane-recovery lane-final lane-gds lane-views"
 	@echo "         top-cts top-route top-eco top-trim top-final top-gds top-views"
 	@echo "         spare-cells spare-cells-doc top-picture handoff signoff"
 	@echo "         top-trim-trial lane-metal-eco-trial test-lane-metal-eco-moved mutant-proofs"
@@ -251,12 +251,23 @@ $(LANE)/route/zomba_lane.odb: $(LANE)/route/inputs.sha
 		$(LAYOUT_CMD) -log $(LANE)/route/route.log flow/route.tcl > /dev/null
 	@cat $(LANE)/route/global_route.figures.rpt $(LANE)/route/detailed_route.figures.rpt
 
-$(LANE)/final/inputs.sha: FORCE $(LANE)/route/zomba_lane.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/final.tcl $(BACKEND_FLOW)
+# Cells with setup time to spare move to a higher threshold on the routed database (runs/38).
+$(LANE)/recovery/inputs.sha: FORCE $(LANE)/route/zomba_lane.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/vt_recovery.tcl \
+		$(BACKEND_FLOW)
+	$(call update_stamp,$(THREADS) $(FF_LIBS) $(LANE_DONT_USE))
+
+$(LANE)/recovery/zomba_lane.odb: $(LANE)/recovery/inputs.sha
+	@echo "layout: zomba_lane threshold recovery"
+	@$(call backend_env,$(LANE)/recovery,$(LANE_SDC),$(LANE)/route/zomba_lane.odb,$(LANE)/route,slow fast,$(LANE_SHIFT_SDC)) \
+		$(LAYOUT_CMD) -log $(LANE)/recovery/recovery.log flow/vt_recovery.tcl > /dev/null
+	@cat $(LANE)/recovery/recovery.figures.rpt
+
+$(LANE)/final/inputs.sha: FORCE $(LANE)/recovery/zomba_lane.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/final.tcl $(BACKEND_FLOW)
 	$(call update_stamp,$(THREADS) $(FF_LIBS) $(LANE_DONT_USE))
 
 $(LANE)/final/zomba_lane.odb: $(LANE)/final/inputs.sha
 	@echo "layout: zomba_lane final"
-	@$(call backend_env,$(LANE)/final,$(LANE_SDC),$(LANE)/route/zomba_lane.odb,,slow fast,$(LANE_SHIFT_SDC)) \
+	@$(call backend_env,$(LANE)/final,$(LANE_SDC),$(LANE)/recovery/zomba_lane.odb,,slow fast,$(LANE_SHIFT_SDC)) \
 		$(LAYOUT_CMD) -log $(LANE)/final/final.log flow/final.tcl > /dev/null
 	@cat $(LANE)/final/final.figures.rpt
 
@@ -287,6 +298,15 @@ $(LANE)/views/zomba_lane_ss.lib $(LANE)/views/zomba_lane_tt.lib $(LANE)/views/zo
 
 lane-cts: $(LANE)/cts/zomba_lane.odb
 lane-route: $(LANE)/route/zomba_lane.odb
+lane-recovery: $(LANE)/recovery/zomba_lane.odb
+
+# The recovery stage must stop when a swap costs the worst path its slack: the case moves the
+# worst setup path's cells to RVT behind the passes' backs.
+test-vt-recovery: $(LANE)/route/zomba_lane.odb
+	@mkdir -p $(BUILD)/vt_recovery_test
+	@$(call expect_failure,$(call backend_env,$(BUILD)/vt_recovery_test,$(LANE_SDC),$(LANE)/route/zomba_lane.odb,$(LANE)/route,slow fast,$(LANE_SHIFT_SDC)) \
+		FAULT_TCL=$(ROOT)/tests/cases/fault_recovery_worst_path.tcl $(LAYOUT_CMD) -log $(BUILD)/vt_recovery_test/recovery.log \
+		flow/vt_recovery.tcl,$(BUILD)/vt_recovery_test/run.log,vt_recovery,CHECK FAILED: recovery: worst slacks)
 lane-final: $(LANE)/final/zomba_lane.odb
 lane-gds: $(LANE)/final/zomba_lane.gds
 lane-views: $(LANE)/views/zomba_lane.lef
@@ -557,14 +577,16 @@ test-floorplan-pending: $(LANE)/place/zomba_lane.odb
 
 # BARRED CELLS
 # No placed cell may be on the dont-use list. The scan swap puts in the LVT SDFH twins of the
-# synthesized flops on purpose, while the list's SDF* keeps synthesis and the repairs off them.
+# synthesized flops on purpose, and the lane's threshold recovery their RVT twins, while the
+# list's SDF* keeps synthesis and the repairs off them.
 .PHONY: check-dont-use test-check-dont-use
-SCAN_TWINS := SDFH*_ASAP7_75t_L
+SCAN_TWINS := SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_R
 dont_use_check = python3 scripts/check_dont_use.py --level $(1) --input $(2) --dont-use "$(call dont_use_of,$(1))" \
-	--allow '$(SCAN_TWINS)'
+	$(foreach twin,$(SCAN_TWINS),--allow '$(twin)')
 
 check-dont-use: $(LANE)/place/zomba_lane.odb
 	$(call dont_use_check,zomba_lane,$(LANE)/place/zomba_lane.def)
+	@if [ -f $(LANE)/final/zomba_lane.def ]; then $(call dont_use_check,zomba_lane,$(LANE)/final/zomba_lane.def); fi
 	@if [ -f $(TOP)/place/zomba_fe.def ]; then $(call dont_use_check,zomba_fe,$(TOP)/place/zomba_fe.def); fi
 
 # The case holds a scan flop swapped to RVT and an xp delay cell, which only the top's list bars.
