@@ -68,8 +68,10 @@ set kept [dict create]
 foreach inst [$block getInsts] {
   set name [vt_name $inst]
   set master [[$inst getMaster] getName]
+  # Only plain logic and registers move: taps, ties and fill keep the masters that the top's
+  # own rows use, since the top's well check knows only those.
   if {[string match spare_* $name] || [$inst isDoNotTouch] || [string match ICG* $master]
-      || ![[$inst getMaster] isCore]} {
+      || [[$inst getMaster] getType] ne "CORE"} {
     dict set kept $name 1
     continue
   }
@@ -97,6 +99,7 @@ foreach pin [get_fanout -flat -trace_arcs all -from [get_ports {clk_core smp_clk
 }
 puts "recovery: [dict size $kept] cells keep their threshold"
 
+# The worst setup slack of any path through the cell; none for a cell with no timed pin.
 proc vt_cell_slack {inst} {
   set worst 1e9
   foreach pin [get_pins -of_objects [sta::find_instance [vt_name $inst]]] {
@@ -202,7 +205,8 @@ foreach pass $passes {
     if {$twin eq "NULL"} {
       continue
     }
-    if {[vt_cell_slack $inst] < $needed} {
+    set slack [vt_cell_slack $inst]
+    if {$slack < $needed || $slack >= 1e9} {
       continue
     }
     dict set swapped $name [list [$inst getName] [$master getName]]
