@@ -578,24 +578,26 @@ test-floorplan-pending: $(LANE)/place/zomba_lane.odb
 # BARRED CELLS
 # No placed cell may be on the dont-use list. The scan swap puts in the LVT SDFH twins of the
 # synthesized flops on purpose, and the lane's threshold recovery their RVT twins, while the
-# list's SDF* keeps synthesis and the repairs off them.
+# list's SDF* keeps synthesis and the repairs off them. The top has no recovery stage.
 .PHONY: check-dont-use test-check-dont-use
-SCAN_TWINS := SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_R
+SCAN_TWINS := SDFH*_ASAP7_75t_L
+LANE_SCAN_TWINS := $(SCAN_TWINS) SDFH*_ASAP7_75t_R
 dont_use_check = python3 scripts/check_dont_use.py --level $(1) --input $(2) --dont-use "$(call dont_use_of,$(1))" \
-	$(foreach twin,$(SCAN_TWINS),--allow '$(twin)')
+	$(foreach twin,$(if $(filter zomba_lane,$(1)),$(LANE_SCAN_TWINS),$(SCAN_TWINS)),--allow '$(twin)')
 
 check-dont-use: $(LANE)/place/zomba_lane.odb
 	$(call dont_use_check,zomba_lane,$(LANE)/place/zomba_lane.def)
 	@if [ -f $(LANE)/final/zomba_lane.def ]; then $(call dont_use_check,zomba_lane,$(LANE)/final/zomba_lane.def); fi
 	@if [ -f $(TOP)/place/zomba_fe.def ]; then $(call dont_use_check,zomba_fe,$(TOP)/place/zomba_fe.def); fi
 
-# The case holds a scan flop swapped to RVT and an xp delay cell, which only the top's list bars.
+# The case holds an RVT plain flop, which both lists bar, and an RVT scan flop and an xp delay
+# cell, which only the top's list bars.
 test-check-dont-use:
 	@mkdir -p $(BUILD)/dont_use_test
 	@$(call expect_failure,$(call dont_use_check,zomba_lane,tests/cases/dont_use_barred.def),$(strip \
 		$(BUILD)/dont_use_test/barred_lane.log),check_dont_use,^FAIL dont-use zomba_lane: 1 barred cells)
 	@$(call expect_failure,$(call dont_use_check,zomba_fe,tests/cases/dont_use_barred.def),$(strip \
-		$(BUILD)/dont_use_test/barred_top.log),check_dont_use,^FAIL dont-use zomba_fe: 2 barred cells)
+		$(BUILD)/dont_use_test/barred_top.log),check_dont_use,^FAIL dont-use zomba_fe: 3 barred cells)
 
 # Each case breaks the placed lane in one way; the stage checks must stop every one.
 FLOW_FAULTS := unconstrained_endpoint unmatched_constraint illegal_macro unconnected_supply
