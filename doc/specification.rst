@@ -1014,7 +1014,9 @@ outline was fixed at RTL freeze:
   (runs/26). The lane's layout stages may take cells down to the ``xp``
   sizes, which its synthesis does not use, and the placed lane fills 58.3%
   of its core (runs/29, section 'Dont-use list'). With the clock gates of
-  release 1.2 it fills 58.0% placed and 60.3% routed (runs/36).
+  release 1.2 it filled 58.0% placed and 60.3% routed (runs/36). Synthesis
+  weighed by the workload's power gives 3,850 um2 (27,497 cells), and the
+  lane fills 58.9% placed and 60.4% routed (runs/38).
 * Top: the lanes are stepped by 77.328 um, a whole number of sites
   (0.054 um) and of M5 tracks (0.048 um), so that the macro placer moves
   every lane alike onto the tracks and all seven channels are 11.772 um.
@@ -1384,6 +1386,19 @@ and SLVT goes only to the long arithmetic stages (multipliers, CORDIC
 adders and the path sum). We plan 25%, which leaves 7 points for repair
 after routing.
 
+From release 1.2 the lane's routed database goes through a threshold
+recovery stage before fill (runs/38). A flip-flop whose worst path has
+60 ps of setup slack at SS moves to the RVT twin of its scan flop, and a
+logic cell moves from SLVT to LVT at 40 ps and from LVT to RVT at 60 ps. A
+swap on or beside a path that then ends under 20 ps of setup, or under its
+own slack if it had less, or under 10 ps of hold in either mode, is taken
+back. The clock network, the cells between the ports and the first or last
+registers, and the spare cells keep their thresholds, so the tree and the
+lane's timing views at its ports are those of the routed lane. In the
+workload an RVT cell draws less power for each edge than its LVT twin, and
+an LVT cell less than its SLVT twin; the stage took the lane from 13.04 to
+12.80 mW. The top has no such stage.
+
 Dont-use list
 ~~~~~~~~~~~~~
 
@@ -1417,15 +1432,17 @@ flip-flops that the scan swap could not replace, and drop the clock gates.
      - everywhere
      - Synthesis and the repairs must not pick scan flip-flops. The scan swap
        puts in the LVT ``SDFH`` twin of each synthesized flip-flop, and the
-       barred-cell check allows these twins.
+       lane's threshold recovery moves some to the RVT ``SDFH`` twin; the
+       barred-cell check allows both twins.
    * - ``DFFHQx4*``
      - everywhere
      - It has a ``Q`` output, and every ``SDFH`` cell has ``QN`` alone, so
        the scan swap finds no twin for it.
    * - ``DFF*_ASAP7_75t_R``, ``DFF*_ASAP7_75t_SL``
      - everywhere
-     - The flip-flops stay LVT, so that each has an LVT ``SDFH`` twin and
-       the registers keep one threshold ('Threshold voltages').
+     - Synthesis gives every flip-flop as LVT, so that each has an LVT
+       ``SDFH`` twin for the scan swap. Only the lane's threshold recovery
+       changes a flip-flop's threshold, by slack ('Threshold voltages').
 
 The kit's list also bars ``ICG*``. Ours does not, because the RTL's clock
 gate wrapper instantiates ``ICGx1_ASAP7_75t_R``, which the barred-cell check
