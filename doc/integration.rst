@@ -11,7 +11,7 @@ lane (``zomba_lane``), 32 history SRAMs and 3 path-state register files.
 
 These notes give what the chip team needs to place, supply, clock, time and
 test the block. The static drop and the memory clock offsets come from the
-record run of release 1.2 on a clean checkout of commit cfb718f (runs/36), and
+record run of release 1.2 on a clean checkout of commit 3b8b777 (runs/39), and
 every other figure of the built layout from the ``make signoff`` run on a
 clean checkout of commit 464a012 (runs/12). The ports and registers are specified in the interface
 document, and the arithmetic and the timing inside a sample period in the
@@ -178,21 +178,21 @@ own supply pins.
      - the M7 straps
    * - ``zomba_lane``
      - 1.0%
-     - 0.35%
+     - 0.40%
      - its M6 straps
    * - block
      - 3.0%
-     - 1.37%
+     - 1.42%
      -
 
 The two limits take the whole 3%, so by plan nothing of it is set aside for
-the chip's grid. As built, 1.63% of the 3% is unused, and that is the
+the chip's grid. As built, 1.58% of the 3% is unused, and that is the
 most that the chip's grid may drop at the M7 straps if the 3% is to hold for
-the block's cells. The analysis is static, at 271 mW in the sign-off
+the block's cells. The analysis is static, at 268 mW in the sign-off
 workload, with the memory clocks gated by their enables. It counts 2.0 mW for
 each history SRAM and 1.0 mW for each register file (67 mW for the 35
 memories), which are assumed figures. The measured figures are those of the
-record run of release 1.2 (runs/36); release 1.1.1 measured 1.34% and 0.30%
+record run of release 1.2 (runs/39); release 1.1.1 measured 1.34% and 0.30%
 at 312 mW.
 
 Clocks
@@ -311,8 +311,8 @@ enabled by the memory's enable.
      - the 38 memory clock pins
      - -70 ps
      - -47 ps
-     - -76.0 to -60.7 ps
-     - -52.6 to -41.1 ps
+     - -84.8 to -72.7 ps
+     - -59.0 to -45.2 ps
 
 The offset is the latency of a memory clock pin less the mean latency of the
 registers that exchange data with it, and it must be built within 20 ps of

@@ -1,36 +1,37 @@
 Power
 =====
 
-Release 1.2 lowers the power of Zomba-FE by clock gating, with the function unchanged. At TT in the
-bench's workload the chip draws 271.1 mW, against 312.4 mW at the 1.2 base (runs/23). The 32
-history banks and the three path-state register files take 153.0 mW of it, and that figure rests
-on the memories' abstract models, so it and the chip's total are estimates. The eight lanes take
-106.3 mW (13.29 mW each) and the top's own cells 11.79 mW. The figures come from the sign-off
-command's power check on the layouts of commit 1cd05bb (runs/34), whose lane and top the record
-run of runs/36 rebuilt.
+Release 1.2 lowers the power of Zomba-FE by clock gating, synthesis weighed by the workload and
+thresholds chosen by slack, with the function unchanged. At TT in the bench's workload the chip
+draws 267.9 mW, against 312.4 mW at the 1.2 base (runs/23). The 32 history banks and the three
+path-state register files take 153.1 mW of it, and that figure rests on the memories' abstract
+models, so it and the chip's total are estimates. The eight lanes take 102.4 mW (12.80 mW each)
+and the top's own cells 12.43 mW. The figures come from the sign-off command's power check on the
+layouts of commit 3b8b777, which the record run of release 1.2 built again byte for byte
+(runs/39), and the tables below from ``make power-signoff power-groups`` on them.
 
 .. list-table::
    :header-rows: 1
 
    * - Goal of release 1.2
      - 1.2 base (runs/23)
-     - Head
+     - Release 1.2
      - Goal
    * - Lane
      - 14.06 mW
-     - 13.29 mW
-     - at most 13.0 mW, missed (``signoff/pending``)
+     - 12.80 mW
+     - at most 13.0 mW
    * - Chip (estimate)
      - 312.4 mW
-     - 271.1 mW
+     - 267.9 mW
      - at most 280 mW
    * - Lanes and the top's own cells, memories left out
      - 125.6 mW
-     - 118.1 mW
-     - at most 117 mW, missed with the lane
+     - 114.8 mW
+     - at most 117 mW
    * - The top's own cells (``power_mw - macro_power_mw`` of the top's run)
      - 13.11 mW
-     - 11.79 mW
+     - 12.43 mW
      - at most 13.0 mW, the share of 117 mW left by lanes at 13.0 mW
 
 Measures
@@ -100,6 +101,26 @@ lanes. Where the two layouts differ by more than the measure, the row says so.
      - 11.39
      - runs/33
      - no: the memory offset's corner ratio moved back to 0.53 and was built 16 ps off plan at FF
+   * - Lane synthesis weighed by the workload's power at its ports (1% of power worth 1% of
+       area; 0.3 gave 13.225 mW)
+     - lane
+     - 13.287
+     - 13.044
+     - runs/38
+     - yes
+   * - Threshold recovery on the routed lane: flops to RVT, logic from SLVT to LVT and from
+       LVT to RVT where the paths have time to spare
+     - lane
+     - 13.044
+     - 12.795
+     - runs/38
+     - yes
+   * - The top laid out again against the lane's new views (no measure of its own)
+     - top's own cells
+     - 11.79
+     - 12.43
+     - runs/39
+     - 
 
 * The lane's stages now run in 71.6% of the cycles instead of the lane gate's 86.2%, and the
   registers' clock pins draw 3.31 mW instead of 4.19 mW. The 27 gated nets each have a tree of
@@ -109,9 +130,18 @@ lanes. Where the two layouts differ by more than the measure, the row says so.
   idle edge far less, so it must be measured again with real views.
 * The address copies' 32 gates and their enable registers drew 0.18 mW to save 0.09 mW of clock
   pins, and the register files' read-data gates 0.055 mW to save 0.047 mW.
-* The lane misses its goal by 0.29 mW. What remains is the datapath's switching for each record
-  (combinational logic 6.07 mW, register data 2.06 mW) and the clock pins at 71.6% of the cycles;
-  no further gating changes those.
+* After the gates the lane missed its goal by 0.29 mW, in the datapath's switching for each
+  record and the registers' clock pins, which no further gating changes. Synthesis weighed by the
+  workload took 0.14 mW off the XOR and XNOR cells and 0.04 mW off the inverters. The threshold
+  recovery moved 2,366 flops to RVT and 5,065 logic cells up one threshold, and SLVT fell from
+  11.7% to 6.9% of the lane's cells (runs/38). Together the two measures took the registers'
+  clock pins from 3.32 to 3.25 mW, their data from 2.08 to 2.00 mW and the combinational logic
+  from 6.05 to 5.78 mW (runs/36 against runs/39).
+* The top's own cells rose from 11.79 to 12.43 mW, nearly all in its combinational logic (3.32
+  to 4.02 mW), with the same netlist from synthesis. The top was placed and repaired against the
+  lane's new timing views, whose setup at ``rec_valid``, ``rec_first``, ``rst_core_n`` and
+  ``iq_out_ready`` grew by 28 to 70 ps while most other inputs' fell; which repairs took the
+  0.7 mW was not traced. The top's own goal still holds.
 
 Lane
 ----
@@ -134,74 +164,74 @@ outputs.
      - Total (mW)
      - Share
    * - Clock tree buffers and inverters
-     - 229
-     - 0.515
-     - 1.063
+     - 221
+     - 0.468
+     - 1.030
      - 0.000
-     - 1.578
-     - 11.9%
+     - 1.498
+     - 11.7%
    * - Clock gates
      - 27
-     - 0.088
-     - 0.138
+     - 0.096
+     - 0.147
      - 0.000
-     - 0.225
-     - 1.7%
+     - 0.242
+     - 1.9%
    * - Register clock pins
      - 
-     - 3.315
+     - 3.250
      - 0.000
      - 0.000
-     - 3.315
-     - 25.0%
+     - 3.250
+     - 25.4%
    * - Registers, data
      - 3748
-     - 1.376
-     - 0.708
+     - 1.315
+     - 0.680
      - 0.000
-     - 2.084
-     - 15.7%
+     - 1.995
+     - 15.6%
    * - Combinational logic
-     - 26237
-     - 2.373
-     - 3.672
+     - 26557
+     - 2.276
+     - 3.509
      - 0.000
-     - 6.045
-     - 45.5%
+     - 5.784
+     - 45.2%
    * - Leakage, LVT cells
      - 
      - 0.000
      - 0.000
-     - 0.018
-     - 0.018
+     - 0.011
+     - 0.011
      - 0.1%
    * - Leakage, RVT cells
      - 
      - 0.000
      - 0.000
-     - 0.001
-     - 0.001
+     - 0.002
+     - 0.002
      - 0.0%
    * - Leakage, SLVT cells
      - 
      - 0.000
      - 0.000
-     - 0.020
-     - 0.020
-     - 0.2%
+     - 0.013
+     - 0.013
+     - 0.1%
    * - Clock network (the first three rows)
      - 
      - 
      - 
      - 
-     - 5.119
-     - 38.5%
+     - 4.990
+     - 39.0%
    * - Total
      - 
      - 
      - 
      - 
-     - **13.287**
+     - **12.795**
      - 100%
 
 .. list-table::
@@ -216,7 +246,7 @@ outputs.
      - 0.071
    * - Other registers
      - 3658
-     - 3.244
+     - 3.178
 
 .. list-table::
    :header-rows: 1
@@ -227,34 +257,34 @@ outputs.
      - Power (mW)
    * - ``u_phase_offset.term_q[*][*]``
      - 216
-     - 0.220
+     - 0.213
    * - ``u_cordic.x_q[*][*]``
      - 196
-     - 0.186
+     - 0.184
    * - ``u_cordic.y_q[*][*]``
      - 196
-     - 0.186
+     - 0.184
    * - ``u_cordic.z_q[*][*]``
      - 175
-     - 0.161
+     - 0.156
    * - ``u_path_mac.real_q[*][*]``
      - 144
-     - 0.138
+     - 0.133
    * - ``u_fd_filter.hist_q[*]``
      - 128
-     - 0.122
-   * - ``u_path_mac.low_q[*][*]``
-     - 108
-     - 0.103
+     - 0.123
    * - ``u_path_mac.high_q[*][*]``
      - 108
-     - 0.103
-   * - ``u_fd_filter.high_i_q[*][*]``
-     - 104
      - 0.101
+   * - ``u_path_mac.low_q[*][*]``
+     - 108
+     - 0.101
+   * - ``u_fd_filter.low_q_q[*][*]``
+     - 104
+     - 0.098
    * - ``u_fd_filter.high_q_q[*][*]``
      - 104
-     - 0.101
+     - 0.098
 
 .. list-table::
    :header-rows: 1
@@ -264,20 +294,20 @@ outputs.
      - Instances
      - Power (mW)
    * - Hold buffers (hold*)
-     - 1599
-     - 0.129
+     - 1413
+     - 0.112
    * - Repair buffers and inverters (rebuffer*, split*)
-     - 714
-     - 0.661
+     - 734
+     - 0.646
    * - Slew and load buffers (load_slew*, max_length*, wire*)
      - 3
      - 0.000
    * - Port buffers (input*, output*, port_buffer*)
-     - 283
-     - 0.059
+     - 281
+     - 0.061
    * - Gates remapped by repair (remap*)
-     - 1359
-     - 0.198
+     - 0
+     - 0.000
 
 Units
 ~~~~~
@@ -299,84 +329,84 @@ that it feeds, through other unnamed cells. The repair's buffers are counted the
      - Share
    * - CORDIC
      - 637
-     - 0.598
-     - 0.515
-     - 1.523
-     - 0.009
-     - 2.645
+     - 0.587
+     - 0.491
+     - 1.461
+     - 0.006
+     - 2.544
      - 19.9%
    * - Delay filter and coefficients
      - 1515
-     - 1.441
-     - 1.055
-     - 2.757
-     - 0.015
-     - 5.268
-     - 39.7%
+     - 1.406
+     - 1.005
+     - 2.650
+     - 0.009
+     - 5.070
+     - 39.6%
    * - Path MAC
      - 522
-     - 0.498
-     - 0.295
-     - 1.096
-     - 0.006
-     - 1.895
+     - 0.486
+     - 0.282
+     - 1.053
+     - 0.004
+     - 1.825
      - 14.3%
    * - Phase offset
      - 374
-     - 0.373
-     - 0.064
-     - 0.502
-     - 0.004
-     - 0.943
-     - 7.1%
+     - 0.362
+     - 0.065
+     - 0.470
+     - 0.002
+     - 0.899
+     - 7.0%
    * - Gain
      - 76
-     - 0.071
-     - 0.053
+     - 0.069
+     - 0.052
      - 0.078
-     - 0.001
-     - 0.203
-     - 1.5%
+     - 0.000
+     - 0.200
+     - 1.6%
    * - Pipe delays
      - 60
      - 0.066
-     - 0.020
-     - 0.011
+     - 0.019
+     - 0.009
      - 0.000
-     - 0.098
+     - 0.094
      - 0.7%
    * - Output FIFO
      - 372
-     - 0.056
-     - 0.013
-     - 0.020
-     - 0.001
-     - 0.089
+     - 0.055
+     - 0.012
+     - 0.019
+     - 0.000
+     - 0.086
      - 0.7%
    * - Record register
      - 112
      - 0.129
-     - 0.069
-     - 0.054
+     - 0.068
+     - 0.042
      - 0.001
-     - 0.252
+     - 0.240
      - 1.9%
    * - Clock gate control
      - 7
      - 0.009
      - 0.001
-     - 0.004
+     - 0.002
      - 0.000
-     - 0.015
+     - 0.013
      - 0.1%
    * - Spare cells
      - 72
-     - 0.072
+     - 0.081
      - 0.000
      - 0.000
      - 0.000
-     - 0.072
-     - 0.5%
+     - 0.081
+     - 0.6%
    * - Scan lockup
      - 1
      - 0.000
@@ -389,9 +419,9 @@ that it feeds, through other unnamed cells. The repair's buffers are counted the
      - 0
      - 0.000
      - 0.000
-     - 1.803
+     - 1.741
      - 0.002
-     - 1.805
+     - 1.743
      - 13.6%
    * - Total
      - 
@@ -399,10 +429,10 @@ that it feeds, through other unnamed cells. The repair's buffers are counted the
      - 
      - 
      - 
-     - **13.287**
+     - **12.795**
      - 100%
 
-Logic in the fan-in of more than one unit is shared out evenly among them: 0.116 mW.
+Logic in the fan-in of more than one unit is shared out evenly among them: 0.090 mW.
 
 Top
 ---
@@ -421,61 +451,61 @@ Groups
      - Total (mW)
      - Share
    * - Clock tree buffers and inverters
-     - 439
-     - 1.564
-     - 1.984
+     - 421
+     - 1.523
+     - 1.939
      - 0.000
-     - 3.548
+     - 3.462
      - 1.3%
    * - Clock gates
      - 70
-     - 0.219
-     - 0.387
+     - 0.235
+     - 0.389
      - 0.000
-     - 0.606
+     - 0.624
      - 0.2%
    * - Register clock pins
      - 
-     - 3.465
+     - 3.469
      - 0.000
      - 0.000
-     - 3.465
+     - 3.469
      - 1.3%
    * - Registers, data
      - 5925
      - 0.601
-     - 0.207
+     - 0.214
      - 0.000
-     - 0.808
+     - 0.815
      - 0.3%
    * - Combinational logic
-     - 31525
-     - 1.272
-     - 2.051
+     - 31210
+     - 1.720
+     - 2.298
      - 0.000
-     - 3.323
-     - 1.2%
+     - 4.017
+     - 1.5%
    * - fakeram7_256x32 (estimate)
      - 32
      - 134.472
-     - 0.164
+     - 0.203
      - 4.125
-     - 138.761
-     - 51.2%
+     - 138.800
+     - 51.8%
    * - fakeregfile_32x46 (estimate)
      - 3
      - 13.852
      - 0.021
      - 0.387
-     - 14.259
+     - 14.260
      - 5.3%
    * - Lanes (the lane's own run)
      - 8
-     - 106.297
+     - 102.362
      - 0.000
      - 0.000
-     - 106.297
-     - 39.2%
+     - 102.362
+     - 38.2%
    * - Leakage, LVT cells
      - 
      - 0.000
@@ -494,25 +524,25 @@ Groups
      - 
      - 0.000
      - 0.000
-     - 0.019
-     - 0.019
+     - 0.018
+     - 0.018
      - 0.0%
    * - Clock network (the first three rows)
      - 
      - 
      - 
      - 
-     - 7.619
+     - 7.556
      - 2.8%
    * - Total
      - 
      - 
      - 
      - 
-     - **271.109**
+     - **267.851**
      - 100%
 
-The sign-off run of this level gave 164.812 mW without its lanes, whose own run gives 13.287 mW each.
+The top's sign-off power check counted the lanes from the lane's whole passing run, 12.795 mW each; without them the top draws 165.489 mW.
 
 .. list-table::
    :header-rows: 1
@@ -523,10 +553,10 @@ The sign-off run of this level gave 164.812 mW without its lanes, whose own run 
      - Power (mW)
    * - Registers with a load enable
      - 3467
-     - 1.221
+     - 1.222
    * - Other registers
      - 2458
-     - 2.244
+     - 2.248
 
 .. list-table::
    :header-rows: 1
@@ -552,16 +582,16 @@ The sign-off run of this level gave 164.812 mW without its lanes, whose own run 
      - 0.113
    * - ``u_path_engine.line_base[*][*]``
      - 60
-     - 0.077
+     - 0.078
    * - ``u_core_regs.core_resp_rdata[*]``
      - 46
      - 0.065
    * - ``u_host_bridge.core_req_wdata[*]``
      - 46
-     - 0.063
+     - 0.064
    * - ``u_path_engine.write_rate_data[*]``
      - 46
-     - 0.063
+     - 0.064
    * - ``u_path_engine.tap_limit[*][*]``
      - 48
      - 0.063
@@ -575,19 +605,19 @@ The sign-off run of this level gave 164.812 mW without its lanes, whose own run 
      - Power (mW)
    * - Hold buffers (hold*)
      - 4343
-     - 0.287
+     - 0.259
    * - Repair buffers and inverters (rebuffer*, split*)
-     - 9086
-     - 1.694
+     - 9153
+     - 2.200
    * - Slew and load buffers (load_slew*, max_length*, wire*)
-     - 3192
-     - 0.670
+     - 2872
+     - 0.849
    * - Port buffers (input*, output*, port_buffer*)
      - 390
-     - 0.016
+     - 0.015
    * - Gates remapped by repair (remap*)
-     - 215
-     - 0.026
+     - 138
+     - 0.022
 
 Blocks
 ~~~~~~
@@ -605,43 +635,43 @@ Blocks
      - Share
    * - Input buffers
      - 2776
-     - 0.914
+     - 0.913
      - 0.040
      - 0.219
-     - 0.012
-     - 1.185
+     - 0.013
+     - 1.186
      - 0.4%
    * - History address and write data
      - 912
-     - 0.552
-     - 0.170
-     - 0.678
+     - 0.551
+     - 0.171
+     - 0.658
      - 0.004
-     - 1.404
+     - 1.383
      - 0.5%
    * - Path engine
      - 1074
-     - 1.342
-     - 0.596
-     - 0.681
+     - 1.346
+     - 0.602
+     - 0.672
      - 0.004
-     - 2.622
+     - 2.624
      - 1.0%
    * - Host bridge and registers
      - 1003
-     - 0.477
+     - 0.478
      - 0.001
-     - 0.012
+     - 0.015
      - 0.004
-     - 0.494
+     - 0.499
      - 0.2%
    * - Clock controllers, resets, strobe
      - 62
      - 0.070
      - 0.001
-     - 0.021
+     - 0.022
      - 0.001
-     - 0.093
+     - 0.094
      - 0.0%
    * - Spare cells
      - 96
@@ -657,58 +687,58 @@ Blocks
      - 0.000
      - 0.000
      - 0.000
-     - 0.001
+     - 0.000
      - 0.0%
    * - Clock tree and gates
      - 0
      - 0.000
      - 0.000
-     - 4.154
+     - 4.087
      - 0.007
-     - 4.161
+     - 4.094
      - 1.5%
    * - Top logic into the lanes
      - 0
      - 0.000
      - 0.000
-     - 1.712
-     - 0.010
-     - 1.722
-     - 0.6%
+     - 2.431
+     - 0.007
+     - 2.438
+     - 0.9%
    * - fakeram7_256x32 (estimate)
      - 0
      - 0.000
      - 0.000
-     - 134.636
+     - 134.675
      - 4.125
-     - 138.761
-     - 51.2%
+     - 138.800
+     - 51.8%
    * - fakeregfile_32x46 (estimate)
      - 0
      - 0.000
      - 0.000
      - 13.873
      - 0.387
-     - 14.259
+     - 14.260
      - 5.3%
    * - Lanes (the lane's own run)
      - 0
      - 0.000
      - 0.000
-     - 106.297
+     - 102.362
      - 0.000
-     - 106.297
-     - 39.2%
+     - 102.362
+     - 38.2%
    * - Total
      - 
      - 
      - 
      - 
      - 
-     - **271.108**
+     - **267.850**
      - 100%
 
-Logic in the fan-in of more than one unit is shared out evenly among them: 0.067 mW.
+Logic in the fan-in of more than one unit is shared out evenly among them: 0.070 mW.
 
 Workload
 --------

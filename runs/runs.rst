@@ -20,7 +20,10 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``31-lane-clock-gates.rst``, ``32-top-clock-gates.rst``,
 ``33-clock-tree-sizes.rst``, ``34-macro-early-plan.rst``,
 ``35-clock-gate-review.rst``, ``36-release-1.2-record.rst``,
-``37-final-netlist-equivalence.rst``. From
+``37-final-netlist-equivalence.rst``,
+``38-lane-power-synthesis-and-thresholds.rst``,
+``39-release-1.2-record.rst``, ``40-top-setup-fall.rst``,
+``41-release-1.2-release.rst``. From
 runs/11 on, every layout step ran at 4 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -926,6 +929,46 @@ at 6).
      - both
      - final netlists proved equal to the RTL: lane in 14 s, top in 9 s with the lanes and memories as 43 boxes; a swapped gate fails each proof
      - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 38
+     - b6a5363 and f2bd75b to 6e96688
+     - lane
+     - synthesis weighed by the workload's power (weight 1: 13.044 mW; 0.3: 13.225 mW), then the threshold recovery stage: 12.795 mW; sign-off slack, electrical and clocks pass
+     - +12.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,239
+   * - 39
+     - 3b8b777, fresh clone
+     - lane
+     - whole sign-off, RECORD=1: SIGNOFF PASS; power 12.795 mW; own checks pass
+     - +12.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,239
+   * - 39
+     - 3b8b777, fresh clone
+     - top
+     - whole sign-off, RECORD=1: SIGNOFF PASS; power 267.85 mW (estimate), own cells 12.43 mW; skew 36.5 ps SS
+     - +51.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,110
+   * - 40
+     - 21f7cdb and cfb718f
+     - top
+     - the top's setup fall from +70.4 to +29.6 ps: a new worst path, the reset fan-out to carrier 7, 137.8 ps of data and 18.7 ps of clock
+     - +29.6
      - 
      - 
      - 
