@@ -5,8 +5,182 @@ Zomba-FE is the fading engine of one MIMO link as a hard block for the
 emulator chip: a top level (``zomba_fe``) in ASAP7 at 1.125 GHz with eight
 hardened lanes (``zomba_lane``), 32 history SRAMs and 3 path-state register
 files. Each release is a tagged commit whose ``make signoff`` rebuilds both
-levels from the RTL to GDS; from 1.1.1 on it rebuilds the base of 1.1 and
-makes the metal-only change on it.
+levels from the RTL to GDS; that of 1.1.1 rebuilds the base of 1.1 and makes
+the metal-only change on it.
+
+Release 1.2
+-----------
+
+Release 1.2 is the commit tagged ``v1.2``. It is a full-layer release on the
+base of 1.2 (the RTL of 1.1.1's SATURATE rule, ID 0x5A4F_1200): it lowers
+power with the function unchanged and brings the lane back to its
+utilization. The ports, the register map, the outlines and the pins are
+those of 1.1.1; the bench and its cases are those of the base, unchanged.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - 27 clock gates in each lane: its pipeline stages run only with a
+       record, the path sum only with a valid product, and the output
+       FIFO's sample and each of its words only when they load. A word is
+       written one edge after its pointer (specification, section 'Lane
+       clock gates').
+     - The lane's registers took a quarter of its power at every edge; they
+       now run in 71.6% of the cycles (runs/31).
+   * - 59 more clock gates at the top: one on each memory clock pin, on its
+       enable, and on the configuration, host and history write-data
+       registers (section 'Clock gates of the top').
+     - The memories' models charge each clock edge; the banks now run in
+       72.7% of the cycles (runs/32). Address-copy and read-data gates cost
+       more than they saved and were taken out.
+   * - MACRO_EARLY planned again at -70 ps at SS and -47 ps at FF.
+     - A gate on each memory clock pin changed the offset's ratio between
+       the corners (runs/34).
+   * - The lane's synthesis weighs power by the bench's workload at its
+       ports, and a stage on the routed lane moves flops and logic with time
+       to spare to a higher threshold (section 'Threshold voltages').
+     - The lane drew 13.29 mW after the gates against the goal of 13.0 mW;
+       these took it to 12.80 mW (runs/38).
+   * - The lane's layout stages may use the ``xp`` and ``x1p`` sizes, and its
+       scan enable tree is built of buffers; every dont-use entry has a
+       written reason (section 'Dont-use list').
+     - The base's lane placed at 60.5%, over its band; a routed trial
+       cleared these sizes (runs/29).
+   * - The lane's drain restarts at a core reset, the configuration resets
+       again one edge after a short reset, and spare flops stay off gated
+       branches.
+     - Findings R3, R4 and R6 of the review of the gates
+       (``doc/design_review.rst``, runs/35).
+
+Sign-off
+~~~~~~~~
+
+``make signoff RECORD=1 THREADS=4 JOBS=12`` on a fresh clone of commit
+3b8b777 into an empty build folder gave SIGNOFF PASS at both levels, with
+the release's power goals met and every own check passing, and wrote
+``runs/signoff.csv`` (runs/39). ``make signoff RELEASE=1`` on the release
+commit applied the release bars and compared every sign-off figure with
+that record (runs/41). The metal-only trial passes on the release's lane
+(runs/39), so that the next metal-only change can use its spares.
+
+Figures against 1.1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Lane 1.2 (1.1.1)
+     - Top 1.2 (1.1.1)
+   * - ``clk_core`` setup slack at SS
+     - 0
+     - +12.2 ps (+13.5 ps)
+     - +51.7 ps (+72.4 ps)
+   * - Hold slack at FF
+     - 0
+     - +8.3 ps (+6.0 ps)
+     - +7.0 ps (+10.2 ps)
+   * - Power at TT in the workload
+     - lane 13.0 mW, chip 280 mW, lanes and the top's own cells 117 mW
+     - 12.80 mW (14.0 mW)
+     - chip 267.9 mW (312.0 mW), the memories' 153.1 mW estimated; own
+       cells 12.43 mW, with the lanes 114.8 mW
+   * - Utilization, spares counted
+     - lane 58%
+     - 58.9% placed, 60.4% routed (58.6%, 60.1%)
+     - 
+   * - Cells, synthesized and routed
+     - 
+     - 27,497 and 30,553 (26,843 and 29,395)
+     - 19,398 and 37,626 (19,384 and 38,557)
+   * - Static drop
+     - 3% per rail, shared
+     - 0.40% (0.30%)
+     - 1.02% (1.34%)
+   * - Hold buffers, share of cell area
+     - under 10%
+     - 2.08% (1.6%)
+     - 7.00% (6.6%)
+   * - SLVT share
+     - at most 32%
+     - 6.9% (10.3%)
+     - 2.8% (7.4%)
+   * - ``clk_core`` insertion, flat at SS
+     - 595 ps
+     - 
+     - 530.1 ps (504.2 ps)
+   * - Skew apart from the scheduled offsets, SS and FF
+     - 100 ps
+     - 
+     - 36.5 ps, 32.6 ps (78.8 ps, 56.8 ps)
+   * - MACRO_EARLY, worst pin against plan
+     - 20 ps
+     - 
+     - 14.8 ps at SS, 12.0 ps at FF (9.8 ps)
+   * - Flat setup at SS, hold at FF
+     - 0
+     - 
+     - +4.0 ps, +8.5 ps (+7.8 ps, +10.2 ps)
+   * - Spare cells, share of cell area
+     - 1% to 2%
+     - 1.40% (1.42%)
+     - 1.38% (1.39%)
+   * - Line and branch coverage, the design's own bench
+     - 90%
+     - 100%, 100% (the same)
+     - 99.3%, 97.9% (the same)
+   * - Mutants caught by the design's own bench, all and in control
+     - 26 of 30, 14 of 20
+     - 27, 16 (28, 17)
+     - 27, 17 (28, 17)
+
+The top's worst setup path runs from ``u_path_engine.clamp_delay[0]`` to
+``advance_low[29]``. Before the lane's power measures the top had fallen to
++29.6 ps on a reset fan-out across the die, whose synchronizer had been
+placed 74.6 um further from carrier 7's input buffer (runs/36, runs/40); the
+placement of this layout brought it back to +51.7 ps. MACRO_EARLY was built
+further from plan than in 1.1.1 and the trim kept the layout before it,
+inside the 20 ps limit.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Those of 1.1 on the memory views, the memories' layout, the RC rules, the
+  port budget procedures and the drop limits still hold. The memories'
+  power, and so the chip's, is an estimate from their abstract models,
+  which charge an idle clock edge in full.
+* Ten mutants survive and are argued, not proved: lane 2, 29, 94, 105, 106
+  and 111, top 30, 94, 100 and 110. Top 94, tag stage 1 kept through a
+  core reset, has neither a case nor a proof (runs/30). Lane 16 and top 27
+  are caught only by extra bench runs, which the release bars do not count.
+* No timed gate-level simulation was run for review finding R4, the
+  configuration's second reset after a short reset.
+* The top's own cells drew 0.64 mW more than on the layout before the
+  lane's power measures, against the same netlist; which repairs took it
+  is not traced (``doc/power.rst``).
+
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
+
+Each release rebuilds from its tag alone, in a clone whose ``build`` is an
+empty folder or a link to one, at the thread count of its record, since
+the layout program repeats a layout exactly at a fixed count:
+
+* ``v1.2`` (this release): ``make signoff THREADS=4``; the record is
+  runs/39.
+* ``v1.1.1``: ``make signoff THREADS=4`` rebuilds the routed 1.1 base,
+  checks its DEFs against those of 1.1 by checksum, makes the metal-only
+  change and signs off the changed levels (runs/20).
+* ``v1.1``: ``make signoff THREADS=4``; ``make handoff`` on a fresh clone of
+  the tag rebuilt the DEFs of 1.1 by checksum (runs/20).
+* ``v1.0``: ``make signoff RELEASE=1 THREADS=4`` on a fresh clone of the tag
+  rebuilt it and passed under the release bars (runs/13).
 
 Release 1.1.1
 -------------
