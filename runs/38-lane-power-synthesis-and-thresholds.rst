@@ -1,5 +1,5 @@
 Lane power: synthesis by the workload, and thresholds by slack
-=============================================================
+==============================================================
 
 After the three attempts of runs/31 and runs/33 the lane drew 13.287 mW at
 TT in the workload against the release's goal of 13.0 mW. The power tables
