@@ -974,3 +974,13 @@ at 6).
      - 
      - 
      - 
+   * - 41
+     - 5e4fc56, the release commit
+     - both
+     - make signoff RELEASE=1: SIGNOFF PASS under the release bars at both levels, record compared (17 and 18 figures), own checks pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
