@@ -34,6 +34,94 @@ layouts of commit 3b8b777, which the record run of release 1.2 built again byte 
      - 12.43 mW
      - at most 13.0 mW, the share of 117 mW left by lanes at 13.0 mW
 
+Before and after, by group
+--------------------------
+
+Each level's groups in the 1.2 base (runs/23, commit ca09409), after the clock gates (runs/36,
+whose tables this document gave before) and in release 1.2 (runs/39), in mW. The memory rows
+rest on the memories' abstract models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lane, base
+     - Lane, gates
+     - Lane, 1.2
+     - Top, base
+     - Top, gates
+     - Top, 1.2
+   * - Clock tree buffers and inverters
+     - 1.570
+     - 1.578
+     - 1.498
+     - 4.343
+     - 3.548
+     - 3.462
+   * - Clock gates
+     - 0.003
+     - 0.225
+     - 0.242
+     - 0.014
+     - 0.606
+     - 0.624
+   * - Register clock pins
+     - 4.193
+     - 3.315
+     - 3.250
+     - 4.582
+     - 3.465
+     - 3.469
+   * - Registers, data
+     - 2.023
+     - 2.084
+     - 1.995
+     - 0.820
+     - 0.808
+     - 0.815
+   * - Combinational logic
+     - 6.232
+     - 6.045
+     - 5.784
+     - 3.324
+     - 3.323
+     - 4.017
+   * - Leakage
+     - 0.041
+     - 0.039
+     - 0.026
+     - 0.030
+     - 0.042
+     - 0.041
+   * - History banks (estimate)
+     - 
+     - 
+     - 
+     - 165.179
+     - 138.761
+     - 138.800
+   * - Register files (estimate)
+     - 
+     - 
+     - 
+     - 21.569
+     - 14.259
+     - 14.260
+   * - Lanes, eight of the lane's own run
+     - 
+     - 
+     - 
+     - 112.497
+     - 106.297
+     - 102.362
+   * - Total
+     - 14.062
+     - 13.287
+     - 12.795
+     - 312.357
+     - 271.109
+     - 267.851
+
 Measures
 --------
 
