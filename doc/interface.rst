@@ -399,12 +399,17 @@ which SATURATE rule holds:
      - 1.2
      - 0
      - written samples only
+   * - 0x5A4F_1300
+     - base of 1.3, the 1.2 GHz grade
+     - 1.3
+     - 0
+     - written samples only
 
 Every saturated sample means that a saturated sample dropped on a full FIFO
 sets OVERFLOW and SATURATE together. Written samples only means that it sets
 OVERFLOW alone. Software therefore takes the first rule for 0x5A4F_0100 and
 0x5A4F_1100 and the second for every other ID, and a later metal revision n
-on the 1.2 base reads 0x5A4F_12nn. OVERFLOW follows the same rule in every
+on the 1.2 base reads 0x5A4F_12nn and one on the 1.3 base 0x5A4F_13nn. OVERFLOW follows the same rule in every
 release.
 
 Path-table fields

@@ -511,7 +511,7 @@ resource while the core domain is in reset gets ERROR.
    * - 0x000
      - ID
      - R
-     - 0x5A4F_1200: bits 15:8 the base-layer release, bits 7:0 the metal
+     - 0x5A4F_1300: bits 15:8 the base-layer release, bits 7:0 the metal
        revision (see below)
    * - 0x004
      - CTRL
@@ -607,6 +607,13 @@ FIFO'). Each release reads:
        samples in the RTL
    * - metal-only change n on the 1.2 base
      - 0x5A4F_12nn
+     - the change sets the revision to n (1 to 255)
+   * - base of 1.3, the 1.2 GHz grade
+     - 0x5A4F_1300
+     - base layers of 1.3, metal revision 0, so that a metal change on
+       the grade never reads like one on release 1.2
+   * - metal-only change n on the 1.3 base
+     - 0x5A4F_13nn
      - the change sets the revision to n (1 to 255)
 
 Commit

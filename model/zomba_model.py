@@ -6,8 +6,8 @@ START_LEVEL = 2
 DMIN = 2 << 36
 DMAX = 1021 << 36
 
-# Device 0x5A4F, base layers of release 1.2, metal revision 0 (ID[7:0] from the revision ties).
-ID_VALUE = 0x5A4F1200
+# Device 0x5A4F, base layers of release 1.3, metal revision 0 (ID[7:0] from the revision ties).
+ID_VALUE = 0x5A4F1300
 
 ATAN_TABLE = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430,
               5215, 2608, 1304, 652, 326, 163, 81, 41, 20]

@@ -33,7 +33,7 @@ module ahb_regs (
   output logic [8*34-1:0] staged_freq
 );
 
-  localparam logic [23:0] ID_BASE = 24'h5A4F_12;   // device code and base-layer release 1.2
+  localparam logic [23:0] ID_BASE = 24'h5A4F_13;   // device code and base-layer release 1.3
 
   typedef enum logic [2:0] {
     IDLE,
