@@ -81,13 +81,32 @@ SDC_HELPER_DIR := /opt/signoff
 LANE := $(BUILD)/zomba_lane
 TOP := $(BUILD)/zomba_fe
 
+# SPEED GRADE
+# GRADE=1200 builds the 1.2 GHz grade, clk_core at 833.33 ps, and signs it off by its own
+# configurations; the default grade is 1.125 GHz. The constraints read the period from
+# CLK_CORE_PERIOD_PS, and the stages of another grade rerun, since the period enters their stamps.
+GRADE ?=
+ifeq ($(GRADE),)
+CLK_CORE_PERIOD_PS := 888.9
+CLK_CORE_PERIOD_NS := 0.8889
+else ifeq ($(GRADE),1200)
+CLK_CORE_PERIOD_PS := 833.33
+CLK_CORE_PERIOD_NS := 0.83333
+else
+$(error GRADE must be empty or 1200, not $(GRADE))
+endif
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+LANE_CONFIG := signoff/zomba_lane$(GRADE_SUFFIX).toml
+TOP_CONFIG := signoff/zomba_fe$(GRADE_SUFFIX).toml
+export CLK_CORE_PERIOD_PS
+
 # CONTENT STAMPS
 # A stage's stamp holds a hash of its input files and settings, and is rewritten only when
 # that hash changes, so a stage reruns when its inputs differ and not when they are only newer.
 # Paths are hashed relative to the checkout, so that a clone elsewhere keeps its stamps.
 define update_stamp
 @mkdir -p $(dir $@)
-@{ cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(filter-out FORCE,$^)); echo '$(patsubst $(ROOT)/%,%,$(1))'; } \
+@{ cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(filter-out FORCE,$^)); echo '$(patsubst $(ROOT)/%,%,$(1))$(if $(GRADE), $(CLK_CORE_PERIOD_PS))'; } \
 	| sha256sum > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
@@ -106,7 +125,7 @@ LANE_PARAMETERS ?=
 # check takes its activity from lane 0 in that run. Synthesis of the lane weighs power by it:
 # 1% of the lane's power counts as much as LANE_POWER_WEIGHT % of its area (runs/38).
 LANE_ACTIVITY := $(LANE)/activity/lane_ports.vcd
-LANE_ACTIVITY_RUN := +test=workload +period_ns=0.8889
+LANE_ACTIVITY_RUN := +test=workload +period_ns=$(CLK_CORE_PERIOD_NS)
 LANE_POWER_WEIGHT := 1
 ACTIVITY_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv tb/*.sv tb/models/*.v)) \
 	$(sort $(wildcard tests/cases/workload_*.hex)) design.json scripts/bench_runs.py flow/activity_dump.sv
@@ -508,8 +527,8 @@ OWN_CHECKS_MAKE = $(MAKE) -k
 
 signoff: handoff
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/zomba_lane.toml -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_lane >> $(SIGNOFF_FAILED)
-	signoff run signoff/zomba_fe.toml -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_fe >> $(SIGNOFF_FAILED)
+	signoff run $(LANE_CONFIG) -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_lane >> $(SIGNOFF_FAILED)
+	signoff run $(TOP_CONFIG) -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_fe >> $(SIGNOFF_FAILED)
 	$(OWN_CHECKS_MAKE) own-checks check-floorplan lane-scan-shift top-scan-shift lane-final-equivalence \
 		top-final-equivalence || echo own-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
@@ -541,10 +560,10 @@ lane-equivalence: $(LANE)/equivalence/report.json
 # Each into a folder of its own, so that an early run never replaces the lane's full report,
 # which the top's sign-off reads.
 lane-early: $(LANE)/place/zomba_lane.odb
-	signoff run signoff/zomba_lane.toml --early $(LANE)/place/zomba_lane.def -j $(JOBS) --out $(BUILD)/signoff/lane_early
+	signoff run $(LANE_CONFIG) --early $(LANE)/place/zomba_lane.def -j $(JOBS) --out $(BUILD)/signoff/lane_early
 
 top-early: $(TOP)/synth/zomba_fe.v
-	signoff run signoff/zomba_fe.toml --early $(TOP)/synth/zomba_fe.v -j $(JOBS) --out $(BUILD)/signoff/top_early
+	signoff run $(TOP_CONFIG) --early $(TOP)/synth/zomba_fe.v -j $(JOBS) --out $(BUILD)/signoff/top_early
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(LANE)/place/zomba_lane.odb
@@ -672,13 +691,21 @@ bench-signoff-lane:
 bench-signoff-top:
 	signoff run signoff/zomba_fe.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/ci_top
 
+# The 1.2 GHz grade's configurations: the lock, the design at its period and the bench run at it.
+.PHONY: bench-signoff-lane-1200 bench-signoff-top-1200
+bench-signoff-lane-1200:
+	signoff run signoff/zomba_lane_1200.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/ci_lane_1200
+
+bench-signoff-top-1200:
+	signoff run signoff/zomba_fe_1200.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/ci_top_1200
+
 # CI
 # Three steps run at a time, each at its own pinned count: while the two runs of the sign-off
 # command hold JOBS cores each, the rest take the third place one after another, each at
 # THREADS threads or JOBS cores at most (12 cores at the defaults). A step that fails stops
 # the others and fails the target.
 CI_PARALLEL := 3
-CI_STEPS := bench-signoff-lane bench-signoff-top model-test check-cases bench-assertions test-bench-assertions \
+CI_STEPS := bench-signoff-lane bench-signoff-top bench-signoff-lane-1200 bench-signoff-top-1200 model-test check-cases bench-assertions test-bench-assertions \
 	test-bench-saturate test-handoff-manifest test-skew-schedule-doc test-spare-inventory test-netlist-equivalence \
 	test-power-groups \
 	mutant-proof-top_010_in_top test-mutant-proofs ci-flow

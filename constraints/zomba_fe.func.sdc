@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
+# A speed grade gives the clk_core period in CLK_CORE_PERIOD_PS, and 1.125 GHz applies otherwise.
+set clk_core_period 888.9
+if {[info exists ::env(CLK_CORE_PERIOD_PS)]} {
+  set clk_core_period $::env(CLK_CORE_PERIOD_PS)
+}
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name smp_clk -period 4069.0 [get_ports smp_clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
@@ -69,22 +74,22 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_out[*]}]
 # ASYNCHRONOUS RESETS
 # rst_core_n and rst_smp_n assert at any time and reach only reset synchronizers in all three
 # clocks. Bound them to the shortest destination period and leave out hold and removal.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n}]
+set_max_delay [expr {floor($clk_core_period)}] -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n}]
 
 # CROSSINGS
 # Input FIFO pointers and words cross between the sample and core clocks through synchronizers.
 # Bound each crossing to one clk_core period so that pointer bits stay within a destination cycle
 # of each other, and leave out hold, which has no meaning there.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk_core]
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks smp_clk]
+set_max_delay [expr {floor($clk_core_period)}] -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk_core]
+set_max_delay [expr {floor($clk_core_period)}] -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks smp_clk]
 
 # The host bridge's request and acknowledge and the staged configuration cross between the bus
 # and core clocks. Their data is held while the synchronized handshake is pending, so the same
 # bound of one clk_core period applies.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay [expr {floor($clk_core_period)}] -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay [expr {floor($clk_core_period)}] -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

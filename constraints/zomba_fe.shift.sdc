@@ -5,7 +5,12 @@ set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # The functional clocks still run the controllers' capture counters while shifting.
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
+# A speed grade gives the clk_core period in CLK_CORE_PERIOD_PS, and 1.125 GHz applies otherwise.
+set clk_core_period 888.9
+if {[info exists ::env(CLK_CORE_PERIOD_PS)]} {
+  set clk_core_period $::env(CLK_CORE_PERIOD_PS)
+}
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name smp_clk -period 4069.0 [get_ports smp_clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
@@ -66,5 +71,5 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $held_outputs
 # ASYNCHRONOUS RESETS
 # rst_core_n and rst_smp_n reach only the reset synchronizers, which are not scanned. Keep the
 # bound of mode func and leave out hold and removal.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n}]
+set_max_delay [expr {floor($clk_core_period)}] -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n}]

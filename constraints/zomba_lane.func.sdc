@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
+# A speed grade gives the clk_core period in CLK_CORE_PERIOD_PS, and 1.125 GHz applies otherwise.
+set clk_core_period 888.9
+if {[info exists ::env(CLK_CORE_PERIOD_PS)]} {
+  set clk_core_period $::env(CLK_CORE_PERIOD_PS)
+}
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name smp_clk -period 4069.0 [get_ports smp_clk]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -setup 120 [get_clocks smp_clk]
@@ -63,7 +68,7 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_out[*]}]
 # The output FIFO's Gray pointers and words cross between the asynchronous core and sample
 # clocks through synchronizers. Bound each crossing to one clk_core period so that pointer
 # bits stay within a destination cycle of each other, and leave out hold, which has no meaning there.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks smp_clk]
-set_max_delay 888 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk_core]
+set_max_delay [expr {floor($clk_core_period)}] -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks smp_clk]
+set_max_delay [expr {floor($clk_core_period)}] -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk_core]

@@ -204,7 +204,7 @@ bench-assertions:
 	@failed=""; \
 	for run in $$(python3 scripts/bench_runs.py design.json runs signoff/zomba_fe.toml | tr ' ' ','); do \
 		name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
-		$(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM)/files.f) $$(echo $$run | tr ',' ' ') +period_ns=0.8889 \
+		$(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM)/files.f) $$(echo $$run | tr ',' ' ') +period_ns=$(CLK_CORE_PERIOD_NS) \
 			> $(BENCH_SIM)/$$name.log 2>&1; status=$$?; \
 		last=$$(tail -1 $(BENCH_SIM)/$$name.log); \
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "bench run $$run: pass"; \
@@ -226,7 +226,7 @@ test-bench-assertions:
 	python3 scripts/bench_runs.py design.json files | sed 's|^rtl/top/path_engine.sv$$|$(BENCH_SIM_BAD)/path_engine/path_engine.sv|' \
 		> $(BENCH_SIM_BAD)/path_engine/files.f
 	for model in $(BENCH_MODELS); do echo $$model >> $(BENCH_SIM_BAD)/path_engine/files.f; done
-	@if $(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM_BAD)/path_engine/files.f) +test=host_race +period_ns=0.8889 \
+	@if $(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM_BAD)/path_engine/files.f) +test=host_race +period_ns=$(CLK_CORE_PERIOD_NS) \
 		> $(BENCH_SIM_BAD)/path_engine/run.log 2>&1 && [ "$$(tail -1 $(BENCH_SIM_BAD)/path_engine/run.log)" = "BENCH PASS" ]; then \
 		echo "the simulator passed a path engine that reads written entries"; exit 1; \
 	else echo "bench under the simulator failed on the planted fault, as it must: $$(grep -m1 -i 'no_read_of_written_entry\|assert' \
@@ -243,7 +243,7 @@ test-bench-saturate:
 		> $(BENCH_SIM_BAD)/saturate/files.f
 	@grep -qx "$(SATURATE_CASE)" $(BENCH_SIM_BAD)/saturate/files.f || { echo "the bench's files hold no output FIFO to replace"; exit 1; }
 	@for model in $(BENCH_MODELS); do echo $$model >> $(BENCH_SIM_BAD)/saturate/files.f; done
-	@$(call expect_failure,$(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM_BAD)/saturate/files.f) +test=limits +period_ns=0.8889 \
+	@$(call expect_failure,$(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM_BAD)/saturate/files.f) +test=limits +period_ns=$(CLK_CORE_PERIOD_NS) \
 		> $(BENCH_SIM_BAD)/saturate/sim.log 2>&1 && [ "$$(tail -1 $(BENCH_SIM_BAD)/saturate/sim.log)" = "BENCH PASS" ]; \
 		status=$$?; grep -h "^saturated outputs\|CHECK FAILED" $(BENCH_SIM_BAD)/saturate/sim.log; exit $$status,$(strip \
 		$(BENCH_SIM_BAD)/saturate/run.log),limits run on the output FIFO of release 1.1,SATURATE set by saturated outputs dropped)

@@ -11,8 +11,8 @@ POWER_RUN ?= runs/23
 .PHONY: power-signoff power-groups test-power-groups
 
 power-signoff:
-	signoff run signoff/zomba_lane.toml --only power -j $(JOBS) --out $(POWER_LANE)
-	signoff run signoff/zomba_fe.toml --only power -j $(JOBS) --out $(POWER_TOP)
+	signoff run $(LANE_CONFIG) --only power -j $(JOBS) --out $(POWER_LANE)
+	signoff run $(TOP_CONFIG) --only power -j $(JOBS) --out $(POWER_TOP)
 
 # $(1) level, $(2) its sign-off power folder
 power_session = mkdir -p $(POWER)/$(1) && POWER_RUN=$(2) POWER_OUT=$(POWER)/$(1) \
@@ -23,7 +23,8 @@ power-groups:
 	$(call power_session,lane,$(POWER_LANE))
 	$(call power_session,top,$(POWER_TOP))
 	python3 scripts/power_groups.py --lane $(POWER_LANE) --lane-derived $(POWER)/lane --top $(POWER_TOP) \
-		--top-derived $(POWER)/top --settings signoff/zomba_fe.limits.toml --run $(POWER_RUN) \
+		--top-derived $(POWER)/top --settings signoff/zomba_fe$(GRADE_SUFFIX).limits.toml --run $(POWER_RUN) \
+		--period-ns $(CLK_CORE_PERIOD_NS) \
 		--out $(POWER)/tables.rst
 
 # The case is a power folder whose instance table lacks its total column.

@@ -10,7 +10,6 @@ import tomllib
 MEMORIES = ("fakeram7_256x32", "fakeregfile_32x46")
 HARDENED = ("zomba_lane",)
 THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
-CLOCK_PERIOD_NS = 0.8889
 TOLERANCE = 1e-4
 
 INSTANCE_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
@@ -183,7 +182,7 @@ def unit_of(name, units):
 
 
 class Level:
-    def __init__(self, kind, run, derived, settings, lane_mw):
+    def __init__(self, kind, run, derived, settings, lane_mw, period_ns):
         self.kind = kind
         self.name, self.figures = read_report(run)
         self.instances = read_table("%s/power/instances.tsv" % run, INSTANCE_COLUMNS)
@@ -194,7 +193,7 @@ class Level:
         self.connections = read_table("%s/connections.tsv" % derived, CONNECTION_COLUMNS)
         self.macro_mw = settings
         self.lane_mw = lane_mw
-        self.cycles = self.figures["workload_ns"] / CLOCK_PERIOD_NS
+        self.cycles = self.figures["workload_ns"] / period_ns
         self.classify()
         self.check_figures()
 
@@ -587,15 +586,16 @@ def main():
     parser.add_argument("--settings", action="append", default=[], help="TOML with power.macro_mw")
     parser.add_argument("--run", required=True, help="the run record that the tables go with")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period-ns", type=float, default=0.8889, help="the clk_core period of the workload run")
     arguments = parser.parse_args()
     try:
         settings = read_macro_settings(arguments.settings)
-        lane = Level("lane", arguments.lane, arguments.lane_derived, settings, 0.0)
+        lane = Level("lane", arguments.lane, arguments.lane_derived, settings, 0.0, arguments.period_ns)
         top = None
         if arguments.top:
             if not arguments.top_derived:
                 raise InputError("--top needs --top-derived")
-            top = Level("top", arguments.top, arguments.top_derived, settings, lane.total_mw)
+            top = Level("top", arguments.top, arguments.top_derived, settings, lane.total_mw, arguments.period_ns)
         sections = ["Power by group and unit, %s. Written by ``scripts/power_groups.py``.\n" % arguments.run,
                     group_section(lane, "Lane by group"),
                     unit_section(lane, LANE_UNITS, "Lane by unit")]

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/zomba_fe.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/zomba_fe.shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,6 +1,18 @@
 include = ["signoff/zomba_fe.limits.toml", "signoff/zomba_fe.level.toml"]
 design = "design.json"
 
+# MODES
+# The constraints take the clk_core period from CLK_CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/zomba_fe.func.sdc"]
+vars = { CLK_CORE_PERIOD_PS = "888.9" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zomba_fe.shift.sdc"]
+vars = { CLK_CORE_PERIOD_PS = "888.9" }
+
 [files]
 synth = "build/zomba_fe/synth/zomba_fe.v"
 def = "build/zomba_fe/final/zomba_fe.def"

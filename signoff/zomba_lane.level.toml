@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/zomba_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/zomba_lane.shift.sdc"]
-
 # PORT BUDGETS
 # Inputs from top registers arrive 40% into the clk_core period, and outputs leave by 40%.
 [[timing.port]]

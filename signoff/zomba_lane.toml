@@ -1,6 +1,18 @@
 include = ["signoff/zomba_lane.limits.toml", "signoff/zomba_lane.level.toml"]
 design = "designs/zomba_lane.json"
 
+# MODES
+# The constraints take the clk_core period from CLK_CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/zomba_lane.func.sdc"]
+vars = { CLK_CORE_PERIOD_PS = "888.9" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zomba_lane.shift.sdc"]
+vars = { CLK_CORE_PERIOD_PS = "888.9" }
+
 [files]
 synth = "build/zomba_lane/synth/zomba_lane.v"
 def = "build/zomba_lane/final/zomba_lane.def"

@@ -1,0 +1,36 @@
+include = ["signoff/zomba_fe_1200.limits.toml", "signoff/zomba_fe.level.toml"]
+design = "designs/zomba_fe_1200.json"
+
+# MODES
+# The constraints take the clk_core period from CLK_CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/zomba_fe.func.sdc"]
+vars = { CLK_CORE_PERIOD_PS = "833.33" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zomba_fe.shift.sdc"]
+vars = { CLK_CORE_PERIOD_PS = "833.33" }
+
+[files]
+synth = "build/zomba_fe/synth/zomba_fe.v"
+def = "build/zomba_fe/final/zomba_fe.def"
+gds = "build/zomba_fe/final/zomba_fe.gds"
+
+# HARDENED LANE
+[[macro]]
+name = "zomba_lane"
+lef = "build/zomba_lane/views/zomba_lane.lef"
+gds = "build/zomba_lane/final/zomba_lane.gds"
+report = "build/signoff/zomba_lane_1200/report.json"
+lib = { slow = "build/zomba_lane/views/zomba_lane_ss.lib", typical = "build/zomba_lane/views/zomba_lane_tt.lib", fast = "build/zomba_lane/views/zomba_lane_ff.lib" }
+
+# BENCH RUNS BEYOND THE DESIGN'S TWELVE
+# The design's bench holds the most runs that it may, so later cases run the same bench from
+# here. They count for the mutants and coverage, but not under the release bars.
+[[extra_bench]]
+top = "zomba_fe_tb"
+files = ["tb/zomba_fe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=output_full", "+test=reset_core_sweep", "+test=reset_core_tags"]
