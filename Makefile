@@ -731,3 +731,4 @@ include flow/netlist_equivalence.mk
 include flow/final_equivalence.mk
 include flow/power.mk
 include flow/rollin.mk
+include flow/placement_slack.mk
