@@ -4,18 +4,19 @@ Zomba-FE releases
 Zomba-FE is the fading engine of one MIMO link as a hard block for the
 emulator chip: a top level (``zomba_fe``) in ASAP7 at 1.125 GHz with eight
 hardened lanes (``zomba_lane``), 32 history SRAMs and 3 path-state register
-files. Each release is a tagged commit whose ``make signoff`` rebuilds both
-levels from the RTL to GDS; that of 1.1.1 rebuilds the base of 1.1 and makes
-the metal-only change on it.
+files. Each release is a commit on main, given below by its full hash,
+whose ``make signoff`` rebuilds both levels from the RTL to GDS. That of
+1.1.1 rebuilds the base of 1.1 and makes the metal-only change on it.
 
 Release 1.2
 -----------
 
-Release 1.2 is the commit tagged ``v1.2``. It is a full-layer release on the
-base of 1.2 (the RTL of 1.1.1's SATURATE rule, ID 0x5A4F_1200): it lowers
-power with the function unchanged and brings the lane back to its
-utilization. The ports, the register map, the outlines and the pins are
-those of 1.1.1; the bench and its cases are those of the base, unchanged.
+Release 1.2 is commit ``5e4fc56713d1f16d70e00c45e7732635a7f175dd``. It is
+a full-layer release on the base of 1.2 (the RTL of 1.1.1's SATURATE rule,
+ID 0x5A4F_1200): it lowers power with the function unchanged and brings the
+lane back to its utilization. The ports, the register map, the outlines and
+the pins are those of 1.1.1; the bench and its cases are those of the base,
+unchanged.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -168,27 +169,69 @@ Known limitations
 Rebuilding a release
 ~~~~~~~~~~~~~~~~~~~~
 
-Each release rebuilds from its tag alone, in a clone whose ``build`` is an
-empty folder or a link to one, at the thread count of its record, since
-the layout program repeats a layout exactly at a fixed count:
+A clone holds the history of main but no tags, so a release is checked out
+by its full commit hash. Each release rebuilds from its commit alone, in a
+clone whose ``build`` is an empty folder or a link to one, at the thread
+count of its record, because the layout program repeats a layout exactly
+only at a fixed count:
 
-* ``v1.2`` (this release): ``make signoff THREADS=4``; the record is
-  runs/39.
-* ``v1.1.1``: ``make signoff THREADS=4`` rebuilds the routed 1.1 base,
-  checks its DEFs against those of 1.1 by checksum, makes the metal-only
-  change and signs off the changed levels (runs/20).
-* ``v1.1``: ``make signoff THREADS=4``; ``make handoff`` on a fresh clone of
-  the tag rebuilt the DEFs of 1.1 by checksum (runs/20).
-* ``v1.0``: ``make signoff RELEASE=1 THREADS=4`` on a fresh clone of the tag
-  rebuilt it and passed under the release bars (runs/13).
+.. code-block:: text
+
+   git clone REPOSITORY zomba-1.2
+   cd zomba-1.2
+   git checkout 5e4fc56713d1f16d70e00c45e7732635a7f175dd
+   mkdir /var/cache/zomba-1.2
+   ln -s /var/cache/zomba-1.2 build
+   make signoff THREADS=4
+
+``git worktree add FOLDER HASH`` or ``git archive HASH`` gives the same tree
+from an existing clone. The make command of each release is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Command
+     - Record
+   * - 1.2
+     - ``5e4fc56713d1f16d70e00c45e7732635a7f175dd``
+     - ``make signoff THREADS=4``
+     - runs/39
+   * - 1.1.1
+     - ``3de1206786323666b8533c31e482829f2ee3f274``
+     - ``make signoff THREADS=4`` rebuilds the routed 1.1 base, checks its
+       DEFs against those of 1.1 by checksum, makes the metal-only change
+       and signs off the changed levels
+     - runs/20
+   * - 1.1
+     - ``fc5bf229ab096c39bd60b9ebd50b07eefef75a7c``
+     - ``make signoff THREADS=4``
+     - runs/17, and runs/20 for ``make handoff``, which rebuilt the DEFs of
+       1.1 by checksum
+   * - 1.0
+     - ``717fc405378b741a5e6dc7c7a6c864f7059821dc``
+     - ``make signoff RELEASE=1 THREADS=4``
+     - runs/13, which passed under the release bars
+
+The folder of a release, clone or worktree, must have no locked limits
+beside it, that is no folder ``../shared/lock`` next to it. The sign-off
+command's lock check requires an equal copy of every file of that folder in
+the project, and the lock follows the current work, so it fails on an older
+release. The commit of 1.2, for one, lacks the limits of the 1.2 GHz grade
+that the lock now holds.
+
+When the rebuilt 1.1 base of release 1.1.1 differs from the released DEFs,
+its flow stops and asks for a clone of tag ``v1.1``. That tag is commit
+``fc5bf229ab096c39bd60b9ebd50b07eefef75a7c``, rebuilt as above.
 
 Release 1.1.1
 -------------
 
-Release 1.1.1 is the commit tagged ``v1.1.1``. It is metal revision 1 on
-the base layers of release 1.1. It
-changes one rule of the specification in metal only, at both levels, and
-keeps every figure of release 1.1. ID reads 0x5A4F_1101.
+Release 1.1.1 is commit ``3de1206786323666b8533c31e482829f2ee3f274``. It
+is metal revision 1 on the base layers of release 1.1. It changes one rule
+of the specification in metal only, at both levels, and keeps every figure
+of release 1.1. ID reads 0x5A4F_1101.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +334,7 @@ passed at both levels with 0 changes in each kept item, and every own check
 passed on the changed levels (runs/20). ``make signoff RELEASE=1`` on the
 release commit applied the release bars and compared every sign-off figure
 with that record, 17 of 17 at each level (runs/21). ``make handoff`` on a
-fresh clone of tag ``v1.1`` rebuilt the DEFs of release 1.1 (runs/20).
+fresh clone of release 1.1 rebuilt the DEFs of release 1.1 (runs/20).
 
 Figures against 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -349,9 +392,9 @@ Known limitations
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``v1.1``. It is a full-layer release on the
-design of 1.0, made so that the next change can be made in metal only. The
-next job starts from its databases.
+Release 1.1 is commit ``fc5bf229ab096c39bd60b9ebd50b07eefef75a7c``. It is a
+full-layer release on the design of 1.0, made so that the next change can be
+made in metal only. The next job starts from its databases.
 
 What changed
 ~~~~~~~~~~~~
@@ -507,7 +550,7 @@ Nothing is open in ``signoff/pending``.
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``v1.0``.
+Release 1.0 is commit ``717fc405378b741a5e6dc7c7a6c864f7059821dc``.
 
 Delivered
 ~~~~~~~~~
