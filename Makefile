@@ -707,7 +707,7 @@ bench-signoff-top-1200:
 CI_PARALLEL := 3
 CI_STEPS := bench-signoff-lane bench-signoff-top bench-signoff-lane-1200 bench-signoff-top-1200 model-test check-cases bench-assertions test-bench-assertions \
 	test-bench-saturate test-handoff-manifest test-skew-schedule-doc test-spare-inventory test-netlist-equivalence \
-	test-power-groups \
+	test-power-groups test-bench-rate \
 	mutant-proof-top_010_in_top test-mutant-proofs ci-flow
 
 ci:
@@ -732,3 +732,4 @@ include flow/final_equivalence.mk
 include flow/power.mk
 include flow/rollin.mk
 include flow/placement_slack.mk
+include flow/bench_rate.mk

@@ -61,6 +61,10 @@ ENABLE = 0x020
 FEED_OPEN = 0xFFFFFFFF
 SAMPLE_RATE = 61.44e6
 
+# The bench's smp_clk period, and clk_core's at the two grades (1.125 and 1.2 GHz), in ps.
+SMP_PERIOD_PS = 4069
+GRADE_PERIODS_PS = (888.9, 833.33)
+
 # Samples that a stalled output holds: the eight FIFO entries and the output register.
 OUTPUT_HELD = 9
 
@@ -179,6 +183,12 @@ class Scenario:
         self.lines.append([present, unknown, (self.optional | dropped) & present, values])
 
     def strobes(self, count, interval=0, background=False, accepted=None):
+        """Strobes at the sample rate, or interval clk_core cycles apart.
+
+        The bench makes the sample-rate pattern for the run's clock (9,375 cycles for 512 strobes at
+        1.125 GHz, 10,000 at 1.2 GHz). A given interval stays in cycles at any clock, as the shortest
+        interval of 17 cycles must.
+        """
         if accepted is None:
             accepted = count
         first = len(self.lines)
@@ -201,8 +211,16 @@ class Scenario:
         """Wait for background strobes; in_traffic checks that they outlasted the operations before."""
         self.op(OP_STROBE_JOIN, a=1 if in_traffic else 0)
 
-    def idle(self, cycles):
-        self.op(OP_IDLE, c=cycles)
+    def idle(self, cycles, ps=0):
+        """Wait clk_core cycles and a time, which the bench rounds to cycles at the run's clock.
+
+        A wait that only gives room, for a reset to cross or a FIFO to fill, is in cycles and long
+        enough at both grades. One whose place against smp_clk decides what a case tests takes its
+        time in ps.
+        """
+        for period in GRADE_PERIODS_PS:
+            assert cycles + math.floor(ps / period + 0.5) >= 0
+        self.op(OP_IDLE, c=cycles & 0xFFFFFFFF, d=ps & (2 ** 64 - 1))
 
     def drain(self):
         self.op(OP_DRAIN, c=len(self.lines))
@@ -375,6 +393,13 @@ class Scenario:
                     assert values[k] == values[0]
         self.op(OP_SAME_CHECK, a=mask, c=first, d=last)
 
+    def capture(self, strobes=0, lead_ps=0):
+        """Scan capture without a shift, opened lead_ps after scan_mode rises.
+
+        The strobes come at the sample rate while the design's clocks stand still.
+        """
+        self.op(OP_CAPTURE, c=strobes, d=lead_ps)
+
     def reset_edge(self, which, before_ps):
         self.op(OP_RESET_EDGE, a=which, b=before_ps)
 
@@ -491,6 +516,8 @@ def run_workload(taps):
     scenario = Scenario("workload", taps)
     start(scenario, workload_paths(generator), 0xFF, carrier_offsets(generator))
     scenario.strobes(40)
+
+    # one whole strobe pattern, at any clock
     window = len(scenario.lines)
     scenario.strobes(512 + 1)
     scenario.op(OP_MEASURE, c=window, d=window + 512)
@@ -571,27 +598,32 @@ def run_reset_sample(taps):
 
 
 # Core reset pulses that find the last record of a period in stage 6 and in stage 1 of the lanes' tag
-# pipeline: the clk_core cycles from an smp_clk edge to the strobe, the cycle of the first reset edge
+# pipeline: the time from an smp_clk edge to the pulse in ps, the cycle of the first reset edge
 # (counted as for RESET_AT_WRITE) and the cycles that the pulse is held. The first pulse spans no
 # smp_clk edge and the second one edge, so that a lane's clock gate is open for 9 to 14 cycles while its
-# output FIFO is held and then closes with that record still inside. The second pulse is held for 6
-# cycles because the path engine's check address_follows_record fails on a shorter pulse within 8 cycles
-# of a record.
-TAG_PULSES = ((2, 31, 1), (2, 26, 6))
+# output FIFO is held and then closes with that record still inside. The times keep that at both
+# grades: 34 and 29 cycles from the edge at 1.125 GHz, 37 and 31 at 1.2 GHz. The second pulse is held
+# for 6 cycles because the path engine's check address_follows_record fails on a shorter pulse within
+# 8 cycles of a record.
+TAG_PULSES = ((30518, 31, 1), (25431, 26, 6))
 
 # Core pulses in the restart of the output FIFOs after a sample reset: the clk_core cycles from an
-# smp_clk edge to the sample reset, from there to the strobe, to the sample release, to the core pulse,
-# the cycles that the pulse is held, and the cycles from its release to the strobe that takes a commit
-# written before the pulse. The pulses find the period's last record in stage 13 and in stage 11 of the
-# tag pipeline, and the FIFOs' core side runs for a few cycles before the pulse has crossed their sample
-# side. The commit enables the lanes in those cycles, so a record left behind by the pulse would be
-# written then. Each delay to the pulse is exact to one cycle, because a record stays in a stage for
-# one cycle only.
-RESTART_PULSES = ((2, 2, 20, 18, 1, 3), (2, 2, 20, 16, 1, 3))
+# smp_clk edge to the sample reset, the time from that edge to the core pulse in ps, the cycles from
+# the strobe to the pulse, the time from the sample release to the pulse in ps, the cycles that the
+# pulse is held, and the cycles from its release to the strobe that takes a commit written before the
+# pulse. The pulses find the period's last record in stage 13 and in stage 11 of the tag pipeline, and
+# the FIFOs' core side runs for a few cycles before the pulse has crossed their sample side. Those
+# crossings are in smp_clk edges, so the pulse keeps its time from the smp_clk edge and from the
+# sample release at any clock: 43 and 18 cycles at 1.125 GHz for the first pulse, 46 and 19 at
+# 1.2 GHz. The commit enables the lanes in those cycles, so a record left behind by the pulse would be
+# written then. Each delay from the strobe to the pulse is exact to one cycle, because a record stays
+# in a stage for one cycle only.
+RESTART_PULSES = ((2, 38200, 38, 16000, 1, 3), (2, 36450, 36, 14200, 1, 3))
 
 # Cycles from opening the held feeds to the first strobe, so that every input FIFO holds START_LEVEL
 # samples well before that strobe is captured and the strobe pops input sample 0. A strobe at once
-# would find the FIFOs empty and pop zero, and the start would move to the next strobe.
+# would find the FIFOs empty and pop zero, and the start would move to the next strobe. The 33 ns that
+# the cycles last at 1.2 GHz are still enough.
 START_FILL = 40
 
 # Periods on the page that the commit after a restart pulse takes. The first 21 outputs read the unknown
@@ -653,11 +685,11 @@ def run_reset_core(taps):
 
     # short pulses with a last record in the lanes, which must not come out after the reset
     base = 11000
-    for lead, reset_edge, held in TAG_PULSES:
+    for pulse_ps, reset_edge, held in TAG_PULSES:
         scenario.feed_limit_set(0xFF, 0)
         scenario.idle(40)
         scenario.smp_edge()
-        scenario.idle(lead)
+        scenario.idle(-1 - reset_edge, pulse_ps)
         scenario.strobes(1, interval=20, accepted=0)
         scenario.idle(reset_edge)
         scenario.op(OP_RESET, a=RESET_CORE, b=1)
@@ -677,7 +709,7 @@ def run_reset_core(taps):
         base += 1000
 
     # core pulses in the output FIFOs' restart, on a page that saturates every output
-    for lead, to_strobe, to_release, to_pulse, held, to_commit in RESTART_PULSES:
+    for lead, pulse_ps, strobe_to_pulse, release_ps, held, to_commit in RESTART_PULSES:
         # The commit after the pulse takes page 1, so the quiet page must stand there and the loud one
         # go to page 0.
         assert scenario.model.active_page == 1
@@ -693,12 +725,12 @@ def run_reset_core(taps):
         scenario.smp_edge()
         scenario.idle(lead)
         scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
-        scenario.idle(to_strobe)
+        scenario.idle(-lead - 1 - strobe_to_pulse, pulse_ps)
         scenario.strobes(1, interval=20, accepted=0)
         scenario.write(CTRL, 1, nowait=True)
-        scenario.idle(to_release)
+        scenario.idle(strobe_to_pulse, -release_ps)
         scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
-        scenario.idle(to_pulse)
+        scenario.idle(0, release_ps)
         scenario.op(OP_RESET, a=RESET_CORE, b=1)
         scenario.idle(held)
         scenario.op(OP_RESET, a=RESET_CORE, b=0)
@@ -787,18 +819,20 @@ def run_reset_core_sweep(taps):
 
 # Core pulses in the output FIFOs' restart after a sample reset, one for each stage of the lanes' tag
 # pipeline: a strobe's last record is in stage 0 at reset edge 25 (counted as for TAG_PULSES) and one
-# stage further at each edge after. The sample reset is released TAG_RELEASE_TO_PULSE cycles before
-# the pulse, so the FIFOs' core side leaves reset just after the pulse's edges and takes writes until
-# the pulse has crossed their sample side. TAG_PULSE_AT cycles from an smp_clk edge put the pulse less
-# than two cycles after a later smp_clk edge at any phase of clk_core, which keeps that window longest.
+# stage further at each edge after. The sample reset is released TAG_RELEASE_PS before the pulse, so
+# the FIFOs' core side leaves reset just after the pulse's edges and takes writes until the pulse has
+# crossed their sample side. TAG_PULSE_PS and one cycle from an smp_clk edge put the pulse less than
+# two cycles after a later smp_clk edge at any phase of clk_core, which keeps that window longest.
+# Both are times, because the crossings count smp_clk edges: the pulse comes 42 cycles after the edge
+# and 18 after the release at 1.125 GHz, and 45 and 19 at 1.2 GHz.
 # A record kept through the pulse in stage 6 or beyond reaches the path sum inside the window, and on a
 # page that saturates every output its sample sets SATURATE before the lanes resume. A record kept in
 # stages 0 to 5 comes too late for the window. The pulses that find those stages are held for 6
 # cycles, as for TAG_PULSES, and those before TAG_WRITE_BACK_EDGE may cut the page's write-back.
 TAG_STAGES = range(14)
 TAG_FIRST_EDGE = 25
-TAG_PULSE_AT = 42
-TAG_RELEASE_TO_PULSE = 18
+TAG_PULSE_PS = 9 * SMP_PERIOD_PS
+TAG_RELEASE_PS = 16000
 TAG_SHORT_FROM = 6
 TAG_WRITE_BACK_EDGE = 27
 
@@ -824,11 +858,11 @@ def run_reset_core_tags(taps):
         scenario.smp_edge()
         scenario.idle(2)
         scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
-        scenario.idle(TAG_PULSE_AT - 3 - reset_edge)
+        scenario.idle(-2 - reset_edge, TAG_PULSE_PS)
         scenario.strobes(1, interval=20, accepted=0)
-        scenario.idle(reset_edge - TAG_RELEASE_TO_PULSE)
+        scenario.idle(reset_edge, -TAG_RELEASE_PS)
         scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
-        scenario.idle(TAG_RELEASE_TO_PULSE)
+        scenario.idle(0, TAG_RELEASE_PS)
         scenario.op(OP_RESET, a=RESET_CORE, b=1)
         scenario.idle(held)
         scenario.op(OP_RESET, a=RESET_CORE, b=0)
@@ -855,6 +889,81 @@ def run_reset_core_tags(taps):
         scenario.drain()
         scenario.check_flags(underrun=0, overflow=0)
         base += 1000
+    scenario.finish()
+    return scenario
+
+
+# Core pulses that find a period's last record in stages 0 to 5 of the lanes' tag pipeline (from
+# TAG_FIRST_EDGE on), each held as in TAG_PULSES and followed by a capture. A record kept through
+# the pulse would reach the path sum about 20 cycles after the release, while the output FIFOs' core
+# side is still held by the pulse, so with both clocks running its sample is always dropped. The
+# capture stops the design's clocks but for its two pulses of each while the bench's clocks run on,
+# which moves the FIFOs' restart ahead of the record, and a kept sample then leaves on the stream.
+# CAPTURE_DELAYS gives the clk_core cycles from the release to the capture for each stage, tried as
+# given and one cycle later, at CAPTURE_LEADS cycles after an smp_clk edge. A record further down the
+# pipeline needs an earlier capture. The same cycles catch a record kept in any of these stages at
+# both grades (1.125 and 1.2 GHz).
+CAPTURE_HELD = 6
+CAPTURE_DELAYS = (10, 9, 9, 8, 7, 6)
+CAPTURE_LEADS = (0, 1, 2, 3)
+
+
+def run_reset_core_capture(taps):
+    generator = random.Random(25)
+    scenario = Scenario("reset_core_capture", taps)
+    # Rates and phase steps are zero, so a write-back cut by a pulse leaves the page as it was.
+    loud = [Path(delay_word(2.0 + p), 0, 65535, 0, 0) for p in range(PATHS)]
+    start(scenario, loud, 0xFF, carrier_offsets(generator))
+    scenario.feed_shift(0xFF, 0)
+    scenario.strobes(24)
+    scenario.drain()
+    assert scenario.model.saturate == 0xFF
+    scenario.clear_flags()
+
+    # No period below may give an output, since a pulse cuts each one. The input feeds stay stopped,
+    # and outputs are taken only between captures. Each commit takes the loud page again, from the
+    # page 0 that a core reset leaves active.
+    scenario.feed_limit_set(0xFF, 0)
+    scenario.out_ready(0xFF, 0)
+    scenario.idle(40)
+    scenario.op(OP_RESET, a=RESET_CORE, b=1)
+    scenario.idle(20)
+    scenario.op(OP_RESET, a=RESET_CORE, b=0)
+    scenario.model.core_reset()
+    for stage, first_delay in enumerate(CAPTURE_DELAYS):
+        for delay in (first_delay, first_delay + 1):
+            for lead in CAPTURE_LEADS:
+                scenario.poll(STATUS, 0x0, 0x4)
+                scenario.write(CTRL, 1)
+                scenario.idle(40)
+                scenario.smp_edge()
+                scenario.idle(lead)
+                scenario.strobes(1, interval=20, accepted=0)
+                scenario.idle(TAG_FIRST_EDGE + stage)
+                scenario.op(OP_RESET, a=RESET_CORE, b=1)
+                scenario.idle(CAPTURE_HELD)
+                scenario.op(OP_RESET, a=RESET_CORE, b=0)
+                scenario.idle(delay)
+                scenario.capture()
+                scenario.idle(60)
+                scenario.read(SATURATE, 0, 0xFF)
+                scenario.out_ready(0xFF, 1)
+                scenario.idle(60)
+                scenario.out_ready(0xFF, 0)
+                scenario.out_sync()
+
+    # resumption on the loud page
+    scenario.out_ready(0xFF, 1)
+    scenario.feed_set(0xFF, 30000)
+    scenario.feed_limit_set(0xFF, FEED_OPEN)
+    scenario.poll(STATUS, 0x0, 0x4)
+    scenario.write(CTRL, 1)
+    scenario.model.request_commit()
+    scenario.commit_waiting = True
+    scenario.idle(START_FILL)
+    scenario.strobes(8)
+    scenario.drain()
+    scenario.check_flags(underrun=0, overflow=0)
     scenario.finish()
     return scenario
 
@@ -1160,7 +1269,7 @@ def run_capture(taps):
     scenario.feed_limit_set(0xFF, scenario.feed_index[0] + 8)
     scenario.out_ready(0xFF, 0)
     scenario.idle(60)
-    scenario.op(OP_CAPTURE, b=18, c=6)
+    scenario.capture(strobes=6, lead_ps=40000)
     scenario.out_ready(0xFF, 1)
     scenario.feed_limit_set(0xFF, FEED_OPEN)
     scenario.idle(100)
@@ -1497,7 +1606,7 @@ def run_output_full(taps):
 
 RUNS = [run_workload, run_reset_sample, run_reset_core, run_reset_host, run_limits, run_banks, run_host, run_capture,
         run_align, run_commit_edges, run_reset_edges, run_host_race, run_reset_core_sweep, run_output_full,
-        run_reset_core_tags]
+        run_reset_core_tags, run_reset_core_capture]
 
 
 def main():

@@ -33,4 +33,4 @@ lib = { slow = "build/zomba_lane/views/zomba_lane_ss.lib", typical = "build/zomb
 top = "zomba_fe_tb"
 files = ["tb/zomba_fe_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=output_full", "+test=reset_core_sweep", "+test=reset_core_tags"]
+plusargs = ["+test=output_full", "+test=reset_core_sweep", "+test=reset_core_tags", "+test=reset_core_capture"]

@@ -123,12 +123,26 @@ module zomba_fe_tb;
   real core_period_ns = 0.8889;
   real core_low_ns;
   real core_high_ns;
+  int core_mhz;
+  bit core_clock_set = 1'b0;
 
-  initial begin
+  // The grades run clk_core at a whole number of MHz, and the period given is rounded, so the
+  // frequency is taken as the nearest whole MHz.
+  task automatic set_core_clock();
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.8889;
     core_low_ns = $floor(core_period_ns * 500.0) / 1000.0;
     core_high_ns = $rtoi(core_period_ns * 1000.0 + 0.5) / 1000.0 - core_low_ns;
+    core_mhz = $rtoi(1000.0 / core_period_ns + 0.5);
+    core_clock_set = 1'b1;
+  endtask
+
+  function automatic int core_cycles(real ns);
+    return $rtoi($floor(ns / core_period_ns + 0.5));
+  endfunction
+
+  initial begin
+    wait (core_clock_set);
     forever begin
       #(core_low_ns) clk_core = 1'b1;
       #(core_high_ns) clk_core = 1'b0;
@@ -221,8 +235,34 @@ module zomba_fe_tb;
   int lines_emitted = 0;
   longint strobe_cycle [LINES_MAX];
 
+  // STROBE PATTERN
+  // The strobes keep the sample rate of 61.44 Msps on average: 512 of them in a whole number of
+  // clk_core cycles of the pattern's clock (9,375 at 1125 MHz, 10,000 at 1200 MHz). The pattern
+  // follows the run's own clock unless +pattern_mhz names another.
+  localparam int SAMPLE_RATE_KHZ = 61440;
+  localparam int PATTERN_STROBES = 512;
+  localparam int SHORTEST_INTERVAL = 17;
+
+  int pattern_mhz;
+  int pattern_cycles;
+
+  function automatic string set_pattern();
+    longint cycles_khz;
+    if (!$value$plusargs("pattern_mhz=%d", pattern_mhz))
+      pattern_mhz = core_mhz;
+    cycles_khz = longint'(pattern_mhz) * PATTERN_STROBES * 1000;
+    if (pattern_mhz <= 0 || cycles_khz % SAMPLE_RATE_KHZ != 0)
+      return $sformatf("%0d MHz gives no whole number of cycles for %0d strobes at %0d ksps", pattern_mhz,
+                       PATTERN_STROBES, SAMPLE_RATE_KHZ);
+    pattern_cycles = int'(cycles_khz / SAMPLE_RATE_KHZ);
+    if (pattern_cycles < SHORTEST_INTERVAL * PATTERN_STROBES)
+      return $sformatf("%0d cycles for %0d strobes come closer than the shortest interval of %0d cycles",
+                       pattern_cycles, PATTERN_STROBES, SHORTEST_INTERVAL);
+    return "";
+  endfunction
+
   function automatic int pattern_gap(int position);
-    return ((position + 1) * 9375) / 512 - (position * 9375) / 512;
+    return ((position + 1) * pattern_cycles) / PATTERN_STROBES - (position * pattern_cycles) / PATTERN_STROBES;
   endfunction
 
   always @(posedge clk_core) begin
@@ -241,7 +281,7 @@ module zomba_fe_tb;
         accepted_left--;
       end
       if (strobe_pattern) begin
-        pattern_position = (pattern_position + 1) % 512;
+        pattern_position = (pattern_position + 1) % PATTERN_STROBES;
         strobe_gap = pattern_gap(pattern_position);
       end
     end
@@ -294,15 +334,22 @@ module zomba_fe_tb;
   int edges_in_reset = 0;
   int since_assert = 100;
   logic [7:0] ready_seen = '0;
+  bit capture_in_reset = 1'b0;
 
   // Ready and valid fall at the third smp_clk edge after an assertion, or the fourth when the first
   // flop resolves late, so they are checked from the fifth edge on. After a release they rise at the
   // sixth edge at the earliest. A pulse seen at fewer edges is checked from the same fifth edge.
+  // A capture stops the design's clocks while the bench's run on, so a reset with scan_mode high
+  // at any edge from its assertion on is not timed.
   always @(posedge smp_clk) begin
     if (startup_done) begin
+      if (scan_mode)
+        capture_in_reset = 1'b1;
       if (!rst_core_n || !rst_smp_n) begin
-        if (edges_in_reset == 0)
+        if (edges_in_reset == 0) begin
           since_assert = 0;
+          capture_in_reset = scan_mode;
+        end
         since_release = 0;
         ready_seen = '0;
         if (edges_in_reset < 5)
@@ -312,7 +359,9 @@ module zomba_fe_tb;
       end
       if (since_assert < 100)
         since_assert++;
-      if (edges_in_reset >= 5) begin
+      if (capture_in_reset) begin
+        since_release = 100;
+      end else if (edges_in_reset >= 5) begin
         if (iq_in_ready !== 8'h00)
           fail($sformatf("input ready 0x%02h while a reset is asserted", iq_in_ready));
         if (iq_out_valid !== 8'h00)
@@ -560,6 +609,11 @@ module zomba_fe_tb;
 
   task automatic wait_cycles_core(input int count);
     repeat (count) @(negedge clk_core);
+  endtask
+
+  // Waits on the sample domain are times, rounded to whole clk_core cycles at the run's clock.
+  task automatic wait_ns(input real ns);
+    wait_cycles_core(core_cycles(ns));
   endtask
 
   // OPERATIONS
@@ -826,19 +880,20 @@ module zomba_fe_tb;
 
   // SCAN CAPTURE
   // The shift window holds no scan_clk edge, so that no flip-flop moves, with or without scan
-  // chains. The two capture pulses of each clock then find the design idle, and the strobes after
-  // them must find clk_core stopped until scan_mode falls.
-  task automatic do_capture(input int strobe_count, input int gap);
+  // chains. It opens at the first scan_clk edge lead_ns after scan_mode rises. The two capture
+  // pulses of each clock follow it, and the strobes after them must find clk_core stopped until
+  // scan_mode falls.
+  task automatic do_capture(input int strobe_count, input int gap, input real lead_ns);
     wait_queue();
     @(negedge clk_core);
     scan_mode = 1'b1;
-    #40.0;
+    #(lead_ns);
     @(posedge scan_clk);
     #1.0 scan_en = 1'b1;
     #8.0 scan_en = 1'b0;
     #60.0;
-    strobe_pattern = 1'b0;
-    strobe_gap = gap;
+    strobe_pattern = gap == 0;
+    strobe_gap = (gap == 0) ? pattern_gap(pattern_position) : gap;
     accepted_left = 0;
     strobe_left = strobe_count;
     while (strobe_left != 0)
@@ -857,7 +912,7 @@ module zomba_fe_tb;
       if (missing != 0)
         fail($sformatf("carrier %0d: %0d expected outputs never arrived", k, missing));
     end
-    wait_cycles_core(300);
+    wait_ns(267.0);
     $display("outputs received per carrier: %0d %0d %0d %0d %0d %0d %0d %0d, %0d compared bit-exact",
              out_count[0], out_count[1], out_count[2], out_count[3], out_count[4], out_count[5], out_count[6],
              out_count[7], matched);
@@ -875,10 +930,10 @@ module zomba_fe_tb;
           slowest = count;
       end
       window_cycles = strobe_cycle[measure_last] - strobe_cycle[measure_first];
-      // The rate is taken at the nominal 1.125 GHz core clock that the strobe pattern is defined against.
-      $display("measured window: %0d strobes in %0d core cycles, slowest carrier %0d outputs",
-               measure_last - measure_first, window_cycles, slowest);
-      $display("FIGURE msps %0.3f", slowest * 1125.0 / window_cycles);
+      // The rate is counted at the run's own clock, whatever clock the pattern was made for.
+      $display("measured window: %0d strobes in %0d core cycles at %0d MHz, slowest carrier %0d outputs",
+               measure_last - measure_first, window_cycles, core_mhz, slowest);
+      $display("FIGURE msps %0.3f", slowest * real'(core_mhz) / window_cycles);
       $display("FIGURE cycles %0d", core_cycle);
     end
     $display("%0d checks, %0d failed", checks, errors);
@@ -941,7 +996,14 @@ module zomba_fe_tb;
           while (strobe_left != 0)
             @(negedge clk_core);
         end
-        OP_IDLE: wait_cycles_core(int'(c));
+        // A wait may add a time in ps to its cycles, where it keeps its place against smp_clk.
+        OP_IDLE: begin
+          int cycles;
+          cycles = int'(c) + core_cycles(real'(longint'(d)) / 1000.0);
+          if (cycles < 0)
+            fail($sformatf("wait of %0d cycles and %0d ps is negative at this clock", int'(c), longint'(d)));
+          wait_cycles_core(cycles);
+        end
         OP_AHB: begin
           entry = push_transfer(a[0], c[11:0], d[31:0], e[31:0], b[2:0], a[2], a[3]);
           if (!a[1])
@@ -958,7 +1020,7 @@ module zomba_fe_tb;
           for (int k = 0; k < CARRIERS; k++)
             if (a[k])
               feed_set_request[k] = 1'b1;
-          wait_cycles_core(20);
+          wait_ns(18.0);
         end
         OP_FEED_SHIFT: begin
           for (int k = 0; k < CARRIERS; k++) begin
@@ -1015,7 +1077,7 @@ module zomba_fe_tb;
           measure_last = int'(d);
         end
         OP_MARK: $display("mark %0d at %0t ps", c, $time);
-        OP_CAPTURE: do_capture(int'(c), int'(b));
+        OP_CAPTURE: do_capture(int'(c), int'(b), real'(d) / 1000.0);
         OP_FEED_SAME: same_from = c;
         OP_STAGGER: do_stagger(a, int'(b), int'($signed(c)));
         OP_SAME_CHECK: do_same_check(a, int'(c), int'(d));
@@ -1035,6 +1097,14 @@ module zomba_fe_tb;
 
   // MAIN
   initial begin
+    string refused;
+    set_core_clock();
+    refused = set_pattern();
+    if (refused != "") begin
+      $display("strobe pattern refused: %s", refused);
+      $display("BENCH FAIL");
+      $finish;
+    end
     for (int pc = 0; pc < OPS_MAX; pc++)
       ops[pc] = '0;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1052,22 +1122,23 @@ module zomba_fe_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("run %s, clk_core period %0.4f ns", test_name, core_period_ns);
+    $display("run %s, clk_core period %0.4f ns (%0d MHz), strobe pattern of %0d MHz: %0d cycles for %0d strobes",
+             test_name, core_period_ns, core_mhz, pattern_mhz, pattern_cycles, PATTERN_STROBES);
 
     #0.1;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     hresetn = 1'b0;
     in_host_reset = 1'b1;
-    wait_cycles_core(20);
+    wait_ns(18.0);
     startup_done = 1'b1;
-    wait_cycles_core(20);
+    wait_ns(18.0);
     rst_core_n = 1'b1;
     rst_smp_n = 1'b1;
     host_release_request = 1'b1;
     while (in_host_reset)
       @(negedge clk_core);
-    wait_cycles_core(80);
+    wait_ns(71.0);
     run_operations();
   end
 
