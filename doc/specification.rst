@@ -292,6 +292,14 @@ address copy (1), bank read (2), lane input register (3), filter products
 and the next write comes after the last read of period n, so no bank sees a
 write and a read in one cycle.
 
+A sample period is 18.31 ``clk_core`` cycles on average at 1.125 GHz
+(9,375 cycles for 512 samples) and 19.53 at 1.2 GHz (10,000 for 512). Every
+offset above counts in cycles from the accepted strobe and is the same at
+both grades. Two periods overlap, and the shortest strobe interval of 17
+cycles, which is counted in cycles at both grades, keeps the write of
+period n + 1 (cycle 34 at the earliest) after the last read of period n
+(cycle 33).
+
 The path engine's record register and its history read-address register are
 8 cycles apart. With the per-carrier address copy and the bank read, at the
 lane's ports ``hist_data`` for a path is therefore valid exactly 10 cycles
@@ -1434,7 +1442,8 @@ flip-flops that the scan swap could not replace, and drop the clock gates.
        places at 54.3%, below the floorplan check's band of 56% to 60%,
        with +0.2 ps of setup slack at SS after routing (runs/29). The top
        was not routed with them and needs no area, so its layout keeps the
-       bar.
+       bar. The plan of the 1.2 GHz grade lifts the bar in the lane's
+       synthesis ('Synthesis bar on the small sizes').
    * - ``SDF*``
      - everywhere
      - Synthesis and the repairs must not pick scan flip-flops. The scan swap
@@ -1454,6 +1463,271 @@ flip-flops that the scan swap could not replace, and drop the clock gates.
 The kit's list also bars ``ICG*``. Ours does not, because the RTL's clock
 gate wrapper instantiates ``ICGx1_ASAP7_75t_R``, which the barred-cell check
 would refuse.
+
+Speed grade of 1.2 GHz
+----------------------
+
+Release 1.3 runs ``clk_core`` at 1.2 GHz (833.33 ps) at both levels, on
+release 1.2's outlines, pins, ports and register map, with every other
+target of this specification unchanged, so that it takes release 1.2's
+place in the chip. ``make GRADE=1200`` builds it, and the configurations
+``zomba_lane_1200`` and ``zomba_fe_1200`` sign it off. The constraints of
+every mode read the period from ``CLK_CORE_PERIOD_PS``.
+
+The plan rests on a first layout of release 1.2's RTL and flow at 833.33 ps,
+the ID aside (runs/44). No class of path fails there, at placement or at
+sign-off, and the flat timing across the lane boundary meets. The grade
+therefore keeps release 1.2's pipeline. What the faster clock costs is area
+in the lane and a little power, and the plan spends the first on the second.
+
+Paths by class
+~~~~~~~~~~~~~~
+
+The worst setup slack of each class at SS, with OCV, uncertainty, scan
+flip-flops and clock gates in, on the first layout. Placement times ideal
+clocks after the placement repairs. Sign-off comes after the threshold
+recovery, which spends slack above its margin on power, so the sign-off
+figures show what the recovery left, not how deep the logic is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placement (ps)
+     - Sign-off (ps)
+     - Plan
+   * - lane: fractional-delay filter (``hist_q`` to the byte products)
+     - +22.3
+     - +16.9
+     - sizing and thresholds; no stage
+   * - lane: complex multiply
+     - +25.0
+     - +13.5
+     - sizing and thresholds; no stage
+   * - lane: delay coefficients
+     - +26.0
+     - +11.8
+     - sizing and thresholds; no stage
+   * - lane: CORDIC
+     - +26.4
+     - +18.4
+     - two iterations a stage, as now
+   * - lane: phase offset and gain
+     - +34.1, +53.0
+     - +20.4, +12.3
+     - sizing and thresholds
+   * - lane: path sum
+     - +62.2
+     - +53.6
+     - stays a single-cycle loop, closed by design ('Skew schedule')
+   * - lane: output FIFO
+     - +184.4
+     - +77.4
+     - none
+   * - lane: ports
+     - +95.5
+     - +81.7
+     - budgets below
+   * - top: path engine (``clamp_delay`` to ``advance_low``)
+     - +89.3
+     - +34.6
+     - none
+   * - top: input buffers
+     - +118.7
+     - +20.6
+     - none
+   * - top: into the lanes, and out of them
+     - +110.7, +161.3
+     - +29.5, +256.7
+     - budgets below
+   * - top: history read data into the lanes
+     - +401.1
+     - +324.8
+     - MACRO_EARLY as planned
+   * - top: register-file write and read
+     - +482.2, +537.4
+     - +319.4, +532.3
+     - none
+   * - flat, across the lane boundary
+     -
+     - +5.5 setup at SS, +10.0 hold at FF
+     - none
+
+A stage is added only where a path is logic-deep and misses, and none does.
+The count from the history read-address register to the path-sum register
+stays 10 cycles (12 allowed), and 'Timing of a period' holds at both grades.
+If closure loses the margin of the fractional-delay filter, its fix at the
+cause is a register across the byte products (416 flip-flops, about 121 to
+152 um2), which moves the path sum, the rounding and the output FIFO one
+cycle later and the count to 11. It is held in reserve in the area budget.
+It is not planned now, because the clock pins of 416 more registers would
+draw about 0.36 mW in the workload (3.28 mW for 3,748 registers in
+runs/44), a third of the lane's margin to its goal.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - 1.125 GHz
+     - 1.2 GHz
+     - Follows the period
+   * - ``rec_*``, ``hist_data``, ``cfg_*``, ``rst_core_n``,
+       ``rst_fifo_core_n`` (input delay)
+     - 356 ps
+     - 356 ps
+     - no
+   * - ``stat_overflow``, ``stat_clamp`` (output delay)
+     - 533 ps
+     - 533 ps
+     - no
+   * - ``scan_out`` outside shift (output delay)
+     - 89 ps
+     - 89 ps
+     - no
+   * - ``rst_smp_n``, ``rst_fifo_smp_n``, ``iq_out_*``
+     - on ``smp_clk``
+     - on ``smp_clk``
+     - not ``clk_core``'s
+   * - crossing bounds between ``clk_core`` and the other clocks
+     - 888 ps
+     - 833 ps
+     - yes, one ``clk_core`` period
+
+The top's share of a ``clk_core`` port path is the wire and buffer delay of
+its fan-out to eight lanes or of the status wires back, which the period
+does not change, so those budgets stay in picoseconds and the lane's side
+takes the 55.6 ps. At 833 ps the lane's port paths keep +81.7 ps at
+sign-off, and the top's paths into the lanes +29.5 ps against the lanes'
+views. The scan output's budget only keeps the last flip-flop of each chain
+timed outside shift and stays as it is. The crossing bounds are one period
+by their definition.
+
+Offsets
+~~~~~~~
+
+MACRO_EARLY stays -70 ps at SS and -47 ps at FF, because it is sized from
+the hold check at FF, which the period does not enter. Its cost is setup on
+the register-to-macro paths, which keep 833.33 - 27 - 50 - 100 = 656 ps at
+SS for the launching register, buffers and wire. On the first layout the
+trimmed offset was built at -79.1 to -57.3 ps at SS and -55.5 to -37.8 ps at
+FF, 12.7 ps and 9.2 ps off plan at worst (20 ps allowed), and the top's hold
+buffers came to 7.19% of its cell area (10% allowed). The first layout shows
+no multi-register loop and no fixed latency beside a short stage, so no
+other offset is added.
+
+Threshold recovery
+~~~~~~~~~~~~~~~~~~
+
+The recovery keeps its margins at 1.2 GHz: 20 ps of setup at SS and 10 ps of
+hold at FF after each swap, and the swap thresholds of 60 ps for flip-flops
+and for LVT to RVT and 40 ps for SLVT to LVT. The margins cover the
+difference between the stage's own timing and the sign-off extraction,
+which does not grow with the clock. On the first layout the stage read
++5.5 ps after its swaps and sign-off read +11.8 ps, with 2,096 flip-flops
+and 4,489 logic cells moved up.
+
+Synthesis bar on the small sizes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.125 GHz the lane's synthesis keeps the bar on the ``xp`` and ``x1p``
+sizes, because without it the lane places under its band ('Dont-use list').
+At 833 ps synthesis builds larger, and the bar costs the lane area and power
+that the grade needs. With the bar the lane places at 59.9%, 4.7 um2 under
+its ceiling, and draws 12.99 mW in the workload. With the bar lifted in the
+lane's synthesis it places at 56.2%, inside its band, and draws 11.62 mW.
+Its sign-off slack is +12.9 ps of setup and +9.3 ps of hold, and the router
+reports no violation (runs/44). The grade therefore lifts the bar in the lane's synthesis for
+area and power. The top keeps it, since it was not routed with these sizes
+and its area does not bind.
+
+Area
+~~~~
+
+The lane's core is 7,017.9 um2, and its ceiling of 60% placed leaves
+4,210.7 um2 for cells, the 35.9 um2 of taps and ties included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane placed
+     - Cell area (um2)
+     - Utilization
+     - To the ceiling (um2)
+   * - release 1.2 at 888.9 ps
+     - 4,095.3
+     - 58.9%
+     - 79.5
+   * - release 1.2's flow at 833.33 ps
+     - 4,170.1
+     - 59.9%
+     - 4.7
+   * - the grade, bar lifted in synthesis
+     - 3,908.2
+     - 56.2%
+     - 266.6
+   * - with the reserve register across the byte products
+     - 4,029 to 4,060
+     - 57.9% to 58.4%
+     - 115 to 146
+
+The placement repairs at 833 ps add no area beyond synthesis's in the
+table, since the placed figure includes them. Hold buffers come after
+placement and are held to 10% of cell area by their own budget (2.14% on
+the first layout).
+
+Power
+~~~~~
+
+At TT in the workload (61.44 Msps at both grades), from the sign-off
+command's power check (runs/44). The memories' share rests on their
+abstract views, so the chip figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.2 at 1.125 GHz
+     - Release 1.2's layout at 1.2 GHz
+     - Goal at 1.2 GHz
+     - First layout at 1.2 GHz
+     - Lane with the bar lifted
+   * - lane
+     - 12.80
+     - 12.87
+     - 12.87
+     - 12.99
+     - 11.62
+   * - top's own cells
+     - 12.43
+     - 12.85
+     - 12.85
+     - 12.20
+     -
+   * - lanes and top's own cells
+     - 114.8
+     - 115.8
+     - 115.8
+     - 116.1
+     - 105.2
+   * - chip
+     - 267.9
+     - 269.0
+     - 268.9
+     - 269.2
+     - 258.2
+
+The goals are what the faster clock costs release 1.2's layout, rounded
+down, and ``zomba_lane_1200`` and ``zomba_fe_1200`` hold them. The last
+column takes the top's own cells of the first layout. The lane's power
+hardly follows the clock (+0.08 mW), because its stage gates open once for
+each record and the records follow the sample rate, so only the part of
+its tree ahead of them runs with the clock (clock tree +1.7%, register
+clock pins +0.9%, logic +0.1%). The top's clock network (+5.2%) and
+registers (+4.8%) follow the clock, because many of its registers are
+clocked on every edge. The memories do not (+0.1 mW).
 
 Latency
 -------

@@ -26,6 +26,20 @@ gds = "build/zomba_lane/final/zomba_lane.gds"
 report = "build/signoff/zomba_lane_1200/report.json"
 lib = { slow = "build/zomba_lane/views/zomba_lane_ss.lib", typical = "build/zomba_lane/views/zomba_lane_tt.lib", fast = "build/zomba_lane/views/zomba_lane_ff.lib" }
 
+# POWER
+# At TT in the workload, at most what the 1.2 GHz clock costs release 1.2's layout (runs/44),
+# rounded down: the chip 268.996 mW, its memories' share an estimate from their abstract views,
+# and the top's own cells, the chip less its hardened lanes and memories, 12.854 mW. The lanes and
+# the top's own cells may take 115.8 mW together, which binds with the lane's 12.87 mW.
+[[goal]]
+figure = "power_mw"
+max = 268.9
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 12.85
+
 # BENCH RUNS BEYOND THE DESIGN'S TWELVE
 # The design's bench holds the most runs that it may, so later cases run the same bench from
 # here. They count for the mutants and coverage, but not under the release bars.

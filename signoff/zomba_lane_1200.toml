@@ -18,6 +18,13 @@ synth = "build/zomba_lane/synth/zomba_lane.v"
 def = "build/zomba_lane/final/zomba_lane.def"
 gds = "build/zomba_lane/final/zomba_lane.gds"
 
+# POWER
+# At TT in the workload: at most what the 1.2 GHz clock costs release 1.2's lane (12.874 mW,
+# runs/44), rounded down.
+[[goal]]
+figure = "power_mw"
+max = 12.87
+
 # BENCH RUNS BEYOND THE DESIGN'S TWELVE
 # The design's bench holds the most runs that it may, so later cases run the same bench from
 # here. They count for the mutants and coverage, but not under the release bars.
