@@ -52,6 +52,13 @@ define SIMULATE_DUMP_CMD
 $(SIMULATION) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) $(foreach top,$(1),--top $(top)) -f $(2)
 endef
 
+# Timed simulator run of a gate netlist with its SDF, on THREADS threads at most: top module, file
+# list, SDF value (min or max), instance the SDF is annotated on, SDF file, file of timing-check
+# violations. Violations go to that file and leave the flops' values as sampled.
+define SIMULATE_TIMED_CMD
+$(SIMULATION) sim --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2) -sdf $(3):$(4)=$(5) -tchk_report $(6)
+endef
+
 # Simulator of a bench run on RTL or netlists, on THREADS threads at most: top module, file list.
 define SIMULATE_BENCH_CMD
 $(SIMULATION) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
