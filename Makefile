@@ -23,6 +23,8 @@ help:
 	@echo "         lane-final-equivalence top-final-equivalence test-final-equivalence"
 	@echo "         check-dont-use test-check-dont-use test-floorplan-pending"
 	@echo "         rollin-equivalence test-rollin-equivalence power-signoff power-groups test-power-groups"
+	@echo "         placement-slack test-bench-rate gls-reset-short test-gls-reset-short"
+	@echo "         GRADE=1200 builds the 1.2 GHz grade"
 
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
@@ -733,3 +735,4 @@ include flow/power.mk
 include flow/rollin.mk
 include flow/placement_slack.mk
 include flow/bench_rate.mk
+include flow/gls.mk
