@@ -146,15 +146,19 @@ $(LANE_ACTIVITY): $(LANE)/activity/inputs.sha
 
 lane-activity: $(LANE_ACTIVITY)
 
+# The 1.2 GHz grade lifts the bar on the small sizes in the lane's synthesis, for area and power
+# (specification, 'Synthesis bar on the small sizes').
+LANE_SYNTH_DONT_USE := $(if $(GRADE),$(DONT_USE_CELLS),$(DONT_USE))
+
 $(LANE)/synth/inputs.sha: FORCE $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk flow/cell_count.py \
 		$(LANE_ACTIVITY)
-	$(call update_stamp,$(SS_LIBS) $(DONT_USE) $(LANE_PARAMETERS) $(LANE_POWER_WEIGHT))
+	$(call update_stamp,$(SS_LIBS) $(LANE_SYNTH_DONT_USE) $(LANE_PARAMETERS) $(LANE_POWER_WEIGHT))
 
 $(LANE)/synth/zomba_lane.v: $(LANE)/synth/inputs.sha
 	rm -rf $(LANE)/synth/stages
 	@echo "synthesis: zomba_lane"
 	@$(call synth_env,zomba_lane,$(LANE)/synth,$(SS_LIBS),,$(LANE_SOURCES),$(LANE_SDC),$(LANE_PARAMETERS)) \
-		SYNTH_ACTIVITY=$(LANE_ACTIVITY) SYNTH_ACTIVITY_SCOPE=zomba_fe_tb/dut/u_lane_0 \
+		SYNTH_DONT_USE="$(LANE_SYNTH_DONT_USE)" SYNTH_ACTIVITY=$(LANE_ACTIVITY) SYNTH_ACTIVITY_SCOPE=zomba_fe_tb/dut/u_lane_0 \
 		SYNTH_POWER_WEIGHT=$(LANE_POWER_WEIGHT) $(SYNTH_CMD) > $(LANE)/synth/synth.log 2>&1 || { tail -20 $(LANE)/synth/synth.log; exit 1; }
 	python3 flow/cell_count.py $(LANE)/synth/cell_usage.rpt > $(LANE)/synth/cells.json
 	@cat $(LANE)/synth/cells.json
