@@ -358,3 +358,221 @@ command's bench runs without them.
   within 12.1 ps of plan at SS and 19.0 ps at FF (runs/06).
 * The sign-off ``clocks`` and ``crossings`` checks pass on the lane; their
   result at the top is in runs/06.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+Release 1.3 runs ``clk_core`` at 1.2 GHz (833.33 ps) on release 1.2's
+outlines and pipeline, with the changes of section 'Speed grade of 1.2 GHz'.
+This plan was reviewed from the requirements and the specification alone,
+by working the cases below through the text in cycles and picoseconds. The
+register across the byte products, which the plan holds in reserve, was
+worked through as if it were in. Nothing was run for this review, and every
+figure is the plan's own or recomputed from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - The plan says the reserve register moves the path sum, the rounding
+       and the output FIFO one cycle later, and names no change on the
+       coefficient side or to the stage gates. With the register in, the
+       filter output of path p reaches depth 14, while ``coef_i`` and
+       ``coef_q`` stay at depth 13 under ``g_stage_gate[13]``. If
+       ``filtered_i`` and ``filtered_q`` keep that gate, they load from the
+       tap sums one record early, so the product of path p takes F of path
+       p - 1. After path 15 the gate closes, and period n + 1 clears its sum
+       with F of path 15 of period n times C of its own path 0. Every output
+       sample is then wrong.
+     - The new register is at depth 11 behind a gate of its own, enabled by
+       ``tag_q[10][2]``. Every register from the byte products on moves one
+       depth and takes the gate of its new depth, ``tag_q`` gains one reset
+       stage on ``clk_gated``, ``u_path_mac.valid_q[0]`` starts one cycle
+       later, and the coefficient gets one more register (36 flip-flops)
+       so that its path is 14 cycles. The lane then has 28 gates at its
+       root. The plan should say so beside the 416 flip-flops.
+     - the lane's sum latency assertion at 18 cycles, the assertion that no
+       gate enable is set while the lane gate is closed, ``test=banks`` and
+       ``test=workload`` against the model, and the four-state run for the
+       new tag, all on the RTL with the stage in (to be written)
+   * - G2
+     - medium
+     - With the reserve register in, ``word_enable_q`` clears 21 cycles
+       after the last record is taken instead of 20. A drain of 21 cycles
+       (``DRAIN_CYCLES``) then keeps the lane gate open exactly to that
+       edge, with none of the one edge of margin that 'Lane clock gates'
+       claims. Other figures move and are not listed: the path-sum register
+       at 27 + p, the rounding at 43, the write pointer and flags at 44,
+       the FIFO word at 45, ``stat_overflow`` and ``stat_clamp`` 21 cycles
+       after the ``rec_last`` record, the sum latency assertion at 18
+       cycles, and the lane gate open up to 22 cycles after the last record.
+       ``test=reset_core_sweep`` steps over edges 39 to 45, one edge short of
+       the same coverage around the moved writes.
+     - With the reserve stage, ``DRAIN_CYCLES`` becomes 22, and 'Timing of a
+       period', 'Lane ports' and 'Lane clock gates' list every moved offset,
+       port timing and assertion value.
+     - the lane's gate assertion, which must fail the bench at a drain of 20
+       with the stage in, the sum latency assertion, and
+       ``test=reset_core_sweep`` over edges 40 to 46 (to be written)
+   * - G3
+     - low
+     - Where the reserve register goes cannot be decided from the text. 416
+       flip-flops are 16 byte products of 26 bits (4 taps, I and Q, 2 bytes
+       of the sample times an 18-bit coefficient). 'Lane clock gates'
+       already registers the byte products at depth 11, at the end of the
+       class 'hist_q to the byte products', while 'Timing of a period' calls
+       cycles 4 and 5 of the count the filter products and cycle 6 the tap
+       sum. A second register of the byte products would add a cycle
+       without cutting that path. The area and power also leave out the
+       registers of G1: at least 455 flip-flops, about 132 to 166 um2 at the
+       plan's own 0.29 to 0.37 um2 a flip-flop, and about 0.40 mW.
+     - State which logic the register splits and the slack it gains, make
+       the register lists of the two sections agree, and count every added
+       register and the gate in 'Area' and in the power margin. The lane
+       still fits, at 58.6% placed at the high end.
+     - a synthesis of the lane with the stage in, with its area and the
+       slack of the filter class (to be written)
+   * - G4
+     - medium
+     - The flat setup slack across the lane boundary is +5.5 ps at SS, 0.7%
+       of the period, and it was measured with the first layout's lane, which
+       keeps the synthesis bar. The grade resynthesizes the lane with the
+       small sizes and gives no flat figure for it. The halves do not bound
+       the flat result either: the top's paths into the lanes keep +29.5 ps
+       against the lanes' views and the lane's port paths +81.7 ps, while
+       the flat analysis keeps +5.5 ps, a gap of 24 ps that the plan does
+       not explain. Keeping the top's share in picoseconds and giving the
+       lane the 55.6 ps therefore rests on one flat run of another lane.
+     - Time the hierarchy flat with the bar-lifted lane at SS and FF, and
+       give the worst path split into its top part, lane part and clocks,
+       with the cause of the 24 ps. The port budgets must leave a stated
+       margin for it.
+     - ``make check-flat-timing`` on the ``zomba_fe_1200`` build with the
+       lane of ``zomba_lane_1200``
+   * - G5
+     - medium
+     - With the bar lifted, the lane places at 56.2%, 0.2 points (14.1 um2,
+       0.36% of its cell area) above the floor of the floorplan check's band
+       of 56% to 60%, and 1.8 points under the required 58%. 'Dont-use list'
+       keeps the bar at 1.125 GHz for exactly this reason (54.3%). A later
+       synthesis or placement that comes out 14.1 um2 smaller fails the
+       floorplan check, and the plan names no response.
+     - Give the grade's placed target and its margin to the band, say why
+       56.2% meets the required 58%, and name the step taken below 56% (for
+       example a narrower lift that keeps part of the fractional sizes
+       barred, or the reserve register, which gives 57.9% to 58.4%).
+     - the floorplan check in CI on the ``zomba_lane_1200`` build
+   * - G6
+     - medium
+     - 'Paths by class', the flat figures, the lane's hold buffers (2.14%)
+       and the threshold recovery's evidence (+5.5 ps in the stage, +11.8 ps
+       at sign-off) all come from the first layout, which keeps the bar. For
+       the lane that the grade builds, the plan gives only +12.9 ps of
+       setup, +9.3 ps of hold and the router's result. That hold is under
+       the recovery's own 10 ps hold margin with no reason given, and the
+       SLVT share and hold-buffer area are not stated. The claim that the
+       recovery's margins need not grow with the clock rests on the other
+       layout.
+     - Give the class table, the SLVT share, the hold-buffer area and the
+       recovery's slacks in the stage and at sign-off for the bar-lifted
+       lane, and explain the +9.3 ps of hold (a path under 10 ps before the
+       recovery, or a gap between the stage's timing and sign-off).
+     - the sign-off run of ``zomba_lane_1200`` (setup at SS, hold at FF), and
+       the own SLVT-share and hold-buffer checks on its routed lane
+   * - G7
+     - low
+     - The overrun window and the sample rule of 'Sample numbering' count
+       ``clk_core`` cycles, so their time shrinks at 1.2 GHz: 17 cycles are
+       15.11 ns at 1.125 GHz and 14.17 ns at 1.2 GHz, and 4 cycles are
+       3.56 ns and 3.33 ns. A strobe 14.5 ns after the last accepted one is
+       ignored and counted in OVERRUN by release 1.2, and accepted by
+       release 1.3, which then processes one more sample. The plan keeps the
+       register map and does not state this difference.
+     - State both time equivalents for each grade in the grade's section
+       and in the interface's strobe and sample rules.
+     - a bench run at each grade's period with a strobe 14.5 ns after the
+       last accepted one (to be written)
+   * - G8
+     - low
+     - Figures that follow the period are given for 888.9 ps only: 18.31
+       cycles in 'Operation', 0.8889 ns in 'Clocks and test', 0.89 ns in
+       'Output FIFO' and 712 ps in 'Skew schedule'. The grade's 656 ps for
+       the register-to-macro paths subtracts 100 ps, the high end of the
+       earlier -80 ps plan. With -70 ps and its 20 ps tolerance the term is
+       90 ps, which gives 666 ps (722 ps at 888.9 ps). The figure errs on the
+       safe side but does not follow from the plan.
+     - Give the grade's value beside each period-dependent figure, or cite
+       'Speed grade of 1.2 GHz' there, and recompute the register-to-macro
+       sum from the planned offset.
+     - none, a text fix. The constraints take the period from
+       ``CLK_CORE_PERIOD_PS``.
+   * - G9
+     - low
+     - The top's own cells draw 12.20 mW in the first layout, 0.65 mW (5.1%)
+       under release 1.2's layout at 1.2 GHz and 0.23 mW under release 1.2
+       at 1.125 GHz, although 'Power' says that the top's clock network and
+       registers follow the clock. The bar-lifted totals (105.2 and
+       258.2 mW) take this figure, and the top meets its goal of 12.85 mW by
+       this unexplained 0.65 mW.
+     - Explain the lower power of the first layout's top, or take the
+       figure of the top that goes forward.
+     - the sign-off power check of ``zomba_fe_1200`` in the workload
+   * - G10
+     - low
+     - 'Area' says that the 4,210.7 um2 under the ceiling include the
+       35.9 um2 of taps and ties, but the table's cell areas leave them out.
+       4,210.7 - 4,095.3 is 115.4 um2 where the table gives 79.5, and every
+       row differs by 35.9 um2. The utilizations agree only with the taps
+       and ties added (4,131.2 / 7,017.9 = 58.9%).
+     - Label the column as cell area without taps and ties, or add them.
+     - none, a text fix
+
+The review checked the following and found them sound:
+
+* The cycles per sample, 1125 / 61.44 = 18.31 (9,375 for 512 samples) and
+  1200 / 61.44 = 19.53 (10,000 for 512), which leave 2.3 and 3.5 spare
+  cycles over the 16 paths.
+* Every offset of 'Timing of a period', which counts cycles and holds at
+  both grades: the record at 8 + p, the read address 8 cycles later,
+  ``hist_data`` 10 cycles after the record, and the sum at 26 + p, 17
+  cycles after the lane's record register. The count from read address to
+  sum is 10 cycles, 11 with the reserve register, against 12, which leaves
+  room for one more stage on that path beside the reserve.
+* The bank schedule at the shortest interval of 17 cycles. The previous
+  period reads at cycles 1 to 16, the write is at 17, the reads at 18 to 33
+  and the next write at 34, so the banks are busy in every cycle, and a
+  stage on the read side alone would put the next write on the last read
+  at 34. The rule that the write comes one cycle before the first read
+  forbids that. At 1.2 GHz the strobe intervals are 19 or 20 cycles, which
+  leave two or three free bank cycles. Lane stages, the reserve included,
+  do not touch this schedule.
+* The path sum's loop (+53.6 ps at sign-off) and its clear. The last sum of
+  a period is at 41, its rounding at 42 and the next period's first sum at
+  43 at the earliest, each one cycle later with the reserve register.
+* The commit, which at intervals of 19 or 20 cycles changes the
+  configuration at cycle 22 or 23 of the previous period, while its last
+  one or two records still arrive. The lane's rule of taking the
+  configuration with an accepted first record counts cycles and covers it.
+* The first cycle after each reset as planned: the tags and gate enables
+  are reset, the first record of a period clears the sum, a sample reset
+  leaves the core pipeline running, and a host reset does not reach it.
+* The port budgets in picoseconds. The lane side takes 888.9 - 833.3 =
+  55.6 ps, its input paths keep 477 ps after the 356 ps budget and +81.7 ps
+  at sign-off. The crossing bounds of one period leave an output FIFO word
+  stable 1.67 ns after its pointer, against 8.1 ns before it is read.
+* MACRO_EARLY, whose hold check at FF does not depend on the period
+  (28 + 0.95 x 47 - 58 = +14.7 ps as planned). It was built within 12.7 ps
+  of plan at SS and 9.2 ps at FF, and the top's hold buffers came to 7.19%.
+* The area arithmetic: 0.60 x 7,017.9 = 4,210.7 um2, every utilization with
+  the taps and ties added, and the reserve rows at 3,908.2 plus 121 to
+  152 um2. The reserve's 0.36 mW is 416 x 3.28 / 3,748, which is 29% of the
+  bar-lifted lane's 1.25 mW margin to its goal.
+* The power sums: eight lanes and the top's own cells give 114.8, 115.8,
+  116.1 and 105.2 mW, as in the table.
