@@ -71,6 +71,22 @@ def read(path):
     return rows
 
 
+def read_signoff(path):
+    """Setup rows of the sign-off command's timing table: slack in ns, endpoint, startpoint."""
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack" or fields[1] != "max":
+                continue
+            if len(fields) != 7:
+                raise SystemExit("FAIL slack by unit: %s line %d is not a slack row of seven fields" % (path, number))
+            rows.append((fields[5], fields[6], 1000.0 * float(fields[4]), "clk_core"))
+    if not rows:
+        raise SystemExit("FAIL slack by unit: %s has no setup row" % path)
+    return rows
+
+
 def classify(rows, level):
     classes = {}
     order = []
@@ -114,11 +130,15 @@ def table(title, header, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["lane", "top"], required=True)
-    parser.add_argument("--endpoints", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--endpoints", help="endpoint_slack.tcl's table")
+    source.add_argument("--signoff-tsv", help="the sign-off command's timing table of one mode and corner, whose "
+                        "rows carry no clock, so every endpoint is classed as clk_core's")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    classes = classify(read(arguments.endpoints), arguments.level)
+    rows = read(arguments.endpoints) if arguments.endpoints else read_signoff(arguments.signoff_tsv)
+    classes = classify(rows, arguments.level)
     names = sorted(classes, key=lambda name: min(s for s, _, _ in classes[name]))
 
     summary = []
