@@ -576,3 +576,6 @@ The review checked the following and found them sound:
   bar-lifted lane's 1.25 mW margin to its goal.
 * The power sums: eight lanes and the top's own cells give 114.8, 115.8,
   116.1 and 105.2 mW, as in the table.
+
+The specification now carries the text fixes of all ten findings. What was
+run for them, and what is still to be written, is in runs/45 and runs/46.

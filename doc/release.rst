@@ -215,11 +215,10 @@ from an existing clone. The make command of each release is:
      - runs/13, which passed under the release bars
 
 The folder of a release, clone or worktree, must have no locked limits
-beside it, that is no folder ``../shared/lock`` next to it. The sign-off
-command's lock check requires an equal copy of every file of that folder in
-the project, and the lock follows the current work, so it fails on an older
-release. The commit of 1.2, for one, lacks the limits of the 1.2 GHz grade
-that the lock now holds.
+beside it. The sign-off command's lock check requires an equal copy of
+every locked file in the project, and the lock follows the current work, so
+it fails on an older release. The commit of 1.2, for one, lacks the limits
+of the 1.2 GHz grade that the lock now holds.
 
 When the rebuilt 1.1 base of release 1.1.1 differs from the released DEFs,
 its flow stops and asks for a clone of tag ``v1.1``. That tag is commit

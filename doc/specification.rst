@@ -16,7 +16,7 @@ Operation
 ---------
 
 Each sample period starts with the timebase strobe, on average every 18.31
-core cycles (1125 / 61.44).
+core cycles (1125 / 61.44), or 19.53 in the 1.2 GHz grade (1200 / 61.44).
 
 * Each carrier's input stream (``smp_clk``) fills an 8-entry asynchronous FIFO
   in its input buffer. At each accepted strobe every carrier pops one sample
@@ -286,8 +286,9 @@ path p (0 to 15).
 
 The exact count from the history read-address register to the path-sum
 register is 10 cycles (at most 12 is allowed): address register (0), per-carrier
-address copy (1), bank read (2), lane input register (3), filter products
-(4, 5), tap sum (6), complex multiply (7, 8), product register (9) and sum
+address copy (1), bank read (2), lane input register (3), byte products
+(4), tap sums (5), combination and rounding (6), complex multiply (7, 8),
+product register (9) and sum
 (10). The history write of period n comes one cycle before its first read,
 and the next write comes after the last read of period n, so no bank sees a
 write and a read in one cycle.
@@ -298,7 +299,11 @@ offset above counts in cycles from the accepted strobe and is the same at
 both grades. Two periods overlap, and the shortest strobe interval of 17
 cycles, which is counted in cycles at both grades, keeps the write of
 period n + 1 (cycle 34 at the earliest) after the last read of period n
-(cycle 33).
+(cycle 33). Because the interval is counted in cycles, its time differs
+between the grades: 15.11 ns at 1.125 GHz and 14.17 ns at 1.2 GHz. A strobe
+14.5 ns after the last accepted one is an overrun at 1.125 GHz and is
+accepted at 1.2 GHz. The 4-cycle rule of 'Sample numbering' is 3.56 ns and
+3.33 ns likewise.
 
 The path engine's record register and its history read-address register are
 8 cycles apart. With the per-carrier address copy and the bank read, at the
@@ -442,7 +447,8 @@ sample pulsed both flags.
 The words cross to ``smp_clk`` unsynchronized, behind the Gray write pointer.
 The sample side reads a word only after the moved pointer has passed its two
 synchronizer flops, so at least two ``smp_clk`` periods (8.1 ns) after the
-pointer moved. The word lands one ``clk_core`` period (0.89 ns) after the
+pointer moved. The word lands one ``clk_core`` period (0.89 ns, or 0.83 ns
+in the 1.2 GHz grade) after the
 pointer, and the crossing bound holds it to one more, so it is stable long
 before the read. The assertion ``no_read_of_loading_word`` fails any read of
 a word whose enable is set. A word is written again only after the read
@@ -693,7 +699,7 @@ Clocks and test
      - Period
      - Domains
    * - ``clk_core``
-     - 0.8889 ns
+     - 0.8889 ns (0.83333 ns in the 1.2 GHz grade)
      - path engine, history, every lane's datapath
    * - ``smp_clk``
      - 4.0690 ns
@@ -1274,9 +1280,9 @@ paths into them.
 
 The cost is setup on the register-to-macro paths, which are short and local
 (address copies, write-data registers and the write-back and address
-registers of the path engine). At SS each keeps 888.9 - 27 - 50 - 100 =
-712 ps for the launching register, buffers and wire, with the offset taken at
-the high end of its tolerance. The paths out of the macros gain the same
+registers of the path engine). At SS each keeps 888.9 - 27 - 50 - 90 =
+722 ps for the launching register, buffers and wire, with the offset taken at
+the high end of its tolerance (70 + 20 ps). The paths out of the macros gain the same
 time, and start with 218 ps of clock-to-output (229 ps with the late
 derate). At FF the hold that moves onto them meets 207 ps of clock-to-output
 after the early derate, against at most 56 ps of offset, so they need no
@@ -1487,7 +1493,9 @@ The worst setup slack of each class at SS, with OCV, uncertainty, scan
 flip-flops and clock gates in, on the first layout. Placement times ideal
 clocks after the placement repairs. Sign-off comes after the threshold
 recovery, which spends slack above its margin on power, so the sign-off
-figures show what the recovery left, not how deep the logic is.
+figures show what the recovery left, not how deep the logic is. The fourth
+column is the grade as it builds now, with the synthesis bar lifted in the
+lane, at sign-off (runs/45).
 
 .. list-table::
    :header-rows: 1
@@ -1495,74 +1503,111 @@ figures show what the recovery left, not how deep the logic is.
    * - Class
      - Placement (ps)
      - Sign-off (ps)
+     - Sign-off, bar lifted (ps)
      - Plan
    * - lane: fractional-delay filter (``hist_q`` to the byte products)
      - +22.3
      - +16.9
+     - +15.3
      - sizing and thresholds; no stage
    * - lane: complex multiply
      - +25.0
      - +13.5
+     - +19.4
      - sizing and thresholds; no stage
    * - lane: delay coefficients
      - +26.0
      - +11.8
+     - +18.8
      - sizing and thresholds; no stage
    * - lane: CORDIC
      - +26.4
      - +18.4
+     - +14.2
      - two iterations a stage, as now
    * - lane: phase offset and gain
      - +34.1, +53.0
      - +20.4, +12.3
+     - +14.6, +14.9
      - sizing and thresholds
    * - lane: path sum
      - +62.2
      - +53.6
+     - +44.1
      - stays a single-cycle loop, closed by design ('Skew schedule')
    * - lane: output FIFO
      - +184.4
      - +77.4
+     - +57.8
      - none
    * - lane: ports
      - +95.5
      - +81.7
+     - +65.3
      - budgets below
    * - top: path engine (``clamp_delay`` to ``advance_low``)
      - +89.3
      - +34.6
+     - +47.5
      - none
    * - top: input buffers
      - +118.7
      - +20.6
+     - +30.7
      - none
    * - top: into the lanes, and out of them
      - +110.7, +161.3
      - +29.5, +256.7
+     - +26.8, +246.4
      - budgets below
    * - top: history read data into the lanes
      - +401.1
      - +324.8
+     - +301.2
      - MACRO_EARLY as planned
    * - top: register-file write and read
      - +482.2, +537.4
      - +319.4, +532.3
+     - +294.9, +520.1
      - none
-   * - flat, across the lane boundary
+   * - flat, the whole hierarchy; across the lane boundary alone
      -
-     - +5.5 setup at SS, +10.0 hold at FF
+     - +5.5 setup at SS, +10.0 hold at FF; +26.0 setup at SS
+     - +6.2 setup at SS, +10.2 hold at FF; +31.9 setup at SS
      - none
 
 A stage is added only where a path is logic-deep and misses, and none does.
 The count from the history read-address register to the path-sum register
 stays 10 cycles (12 allowed), and 'Timing of a period' holds at both grades.
 If closure loses the margin of the fractional-delay filter, its fix at the
-cause is a register across the byte products (416 flip-flops, about 121 to
-152 um2), which moves the path sum, the rounding and the output FIFO one
-cycle later and the count to 11. It is held in reserve in the area budget.
-It is not planned now, because the clock pins of 416 more registers would
-draw about 0.36 mW in the workload (3.28 mW for 3,748 registers in
-runs/44), a third of the lane's margin to its goal.
+cause is a register across the byte products. It is held in reserve in the
+area budget and not planned now, because it adds about 0.40 mW of register
+clock pins in the workload (3.28 mW for 3,748 registers in runs/44). The
+reserve is specified here so that it can be taken without a new plan:
+
+* The byte multiply (``hist_q`` and the rotated coefficient to the 16 byte
+  products) is split across two registers of the products' width: the
+  product register of today and one more of 416 flip-flops after it, with
+  synthesis retiming the multiply across the two. The path from ``hist_q``
+  to the products is then cut, and the sign-off command's rtl check lists
+  ``fd_filter`` as retimed.
+* The new stage stands at depth 11 behind a stage gate of its own, enabled
+  by ``tag_q[10][2]``, so the lane has 28 gates. Every register from the
+  byte products on moves one depth and takes the gate of its new depth,
+  ``tag_q`` gains one reset stage on ``clk_gated``, and
+  ``u_path_mac.valid_q[0]`` starts one cycle later.
+* The coefficient path gets one more register (36 flip-flops), so that it
+  is 14 cycles from the lane's record register to the complex multiply, and
+  the filter output of path p still meets the coefficient of path p.
+* In 'Timing of a period' the path-sum register moves to 27 + p, the
+  rounding to 43, the write pointer and the status flags to 44 and the FIFO
+  word to 45, and the count from read address to path sum becomes 11 (12
+  allowed). The bank schedule does not move. ``stat_overflow`` and
+  ``stat_clamp`` come 22 cycles after the ``rec_last`` record,
+  ``DRAIN_CYCLES`` becomes 22 so that the lane gate keeps its edge of
+  margin, the lane's sum latency assertion expects 18 cycles, and
+  ``test=reset_core_sweep`` steps over edges 40 to 46.
+* In all about 455 flip-flops, 132 to 166 um2 and 0.40 mW.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1605,16 +1650,35 @@ views. The scan output's budget only keeps the last flip-flop of each chain
 timed outside shift and stays as it is. The crossing bounds are one period
 by their definition.
 
+The flat analysis reads the whole hierarchy with the layout's own
+extraction. Its worst setup path lies inside a lane, at the +5.5 ps that
+the threshold recovery left in that extraction, against +11.8 ps in the
+lane's sign-off. Across the boundary its worst path, from the path engine's
+``rec_valid`` to lane 7's record register, keeps +26.0 ps, against +29.5 ps
+for the same path in the top's analysis with the lanes' views. The budgets
+split that margin and do not add to it, so the grade holds the flat
+analysis to the same limit of 0 as release 1.2, at SS and FF, on the lane
+it builds. With the bar lifted the flat analysis keeps +6.2 ps of setup at
+SS and +10.2 ps of hold at FF, and +31.9 ps across the boundary (runs/45).
+
 Offsets
 ~~~~~~~
 
 MACRO_EARLY stays -70 ps at SS and -47 ps at FF, because it is sized from
 the hold check at FF, which the period does not enter. Its cost is setup on
-the register-to-macro paths, which keep 833.33 - 27 - 50 - 100 = 656 ps at
-SS for the launching register, buffers and wire. On the first layout the
+the register-to-macro paths, which keep 833.33 - 27 - 50 - 90 = 666 ps at
+SS for the launching register, buffers and wire, with the offset at the high
+end of its tolerance. On the first layout the
 trimmed offset was built at -79.1 to -57.3 ps at SS and -55.5 to -37.8 ps at
 FF, 12.7 ps and 9.2 ps off plan at worst (20 ps allowed), and the top's hold
-buffers came to 7.19% of its cell area (10% allowed). The first layout shows
+buffers came to 7.19% of its cell area (10% allowed). Against the lane with
+the bar lifted the offset was built 16.8 ps and 8.9 ps off plan at worst,
+and the top's hold buffers came to 9.98%, at the edge of their budget,
+because hold repair in mode shift found 1,383 failing endpoints before
+repair against 1,067 (runs/45). That cause is not traced, and the grade's
+closure must bring the top's hold buffers back under the budget with room. The
+clock insertion at SS came to 572.8 ps against the 595 ps limit, 61 ps more
+than on the first layout, and the closure must keep it inside as well. The first layout shows
 no multi-register loop and no fixed latency beside a short stage, so no
 other offset is added.
 
@@ -1643,17 +1707,33 @@ reports no violation (runs/44). The grade therefore lifts the bar in the lane's 
 area and power. The top keeps it, since it was not routed with these sizes
 and its area does not bind.
 
+The specification's 58% is the utilization at which the outline was sized
+at RTL freeze, and the outline is release 1.2's. The floorplan check holds
+the placed lane to 56% to 60% around it, and the grade's lane sits 0.2
+points (14 um2) above the floor. If a later netlist places under 56%, the
+bar goes back on the smallest sizes first (``xp33`` and below) until the lane
+is inside its band, and the reserve register would add 1.9 to 2.4 points.
+With the bar lifted the lane's SLVT share is 6.2% and its hold buffers
+88.1 um2 (2.2%). The threshold recovery read +7.3 ps of setup in its own
+extraction, and sign-off +12.9 ps. The grade's build with the bar lifted
+places at 56.3% and reads 6.4%, 2.03%, +6.1 ps in the stage and +14.2 ps
+of setup and +10.1 ps of hold at sign-off (runs/45). Its hold margin of 10 ps is also taken in
+its own extraction, and sign-off reads +9.3 ps at FF, as release 1.2 read
++8.3 ps after a stage with the same margin: the two extractions differ by
+about a picosecond on the shortest paths.
+
 Area
 ~~~~
 
 The lane's core is 7,017.9 um2, and its ceiling of 60% placed leaves
-4,210.7 um2 for cells, the 35.9 um2 of taps and ties included.
+4,210.7 um2 for cells, of which the taps and ties take 35.9 um2, so
+4,174.8 um2 for the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Lane placed
-     - Cell area (um2)
+     - Cell area without taps and ties (um2)
      - Utilization
      - To the ceiling (um2)
    * - release 1.2 at 888.9 ps
@@ -1669,9 +1749,9 @@ The lane's core is 7,017.9 um2, and its ceiling of 60% placed leaves
      - 56.2%
      - 266.6
    * - with the reserve register across the byte products
-     - 4,029 to 4,060
-     - 57.9% to 58.4%
-     - 115 to 146
+     - 4,040 to 4,074
+     - 58.1% to 58.6%
+     - 101 to 135
 
 The placement repairs at 833 ps add no area beyond synthesis's in the
 table, since the placed figure includes them. Hold buffers come after
@@ -1721,13 +1801,23 @@ abstract views, so the chip figures are estimates.
 
 The goals are what the faster clock costs release 1.2's layout, rounded
 down, and ``zomba_lane_1200`` and ``zomba_fe_1200`` hold them. The last
-column takes the top's own cells of the first layout. The lane's power
+column takes the top's own cells of the first layout. Those drew 0.65 mW
+less than release 1.2's top at the same period, because the route stage's
+setup repair did not upsize the record bus trees in this layout (1,043
+BUFx6f and BUFx12f buffers at RVT in release 1.2's top, 93 in the first
+layout), the same repair that took release 1.2's top up by 0.68 mW
+(runs/42). The top's own goal therefore has to be met again by the layout
+that goes forward, and its sign-off power check holds it. The lane's power
 hardly follows the clock (+0.08 mW), because its stage gates open once for
 each record and the records follow the sample rate, so only the part of
 its tree ahead of them runs with the clock (clock tree +1.7%, register
 clock pins +0.9%, logic +0.1%). The top's clock network (+5.2%) and
 registers (+4.8%) follow the clock, because many of its registers are
 clocked on every edge. The memories do not (+0.1 mW).
+
+The grade as it builds now, with the bar lifted in the lane's synthesis,
+draws 11.67 mW a lane, 12.00 mW in the top's own cells and 258.5 mW in all
+(runs/45), within every goal.
 
 Latency
 -------
