@@ -23,7 +23,9 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``37-final-netlist-equivalence.rst``,
 ``38-lane-power-synthesis-and-thresholds.rst``,
 ``39-release-1.2-record.rst``, ``40-top-setup-fall.rst``,
-``41-release-1.2-release.rst``. From
+``41-release-1.2-release.rst``, ``42-top-own-power-trace.rst``,
+``43-reset-short-gate-level.rst``, ``44-first-layout-1200.rst``,
+``45-grade-build-with-plan.rst``, ``46-grade-plan-review.rst``. From
 runs/11 on, every layout step ran at 4 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -978,6 +980,86 @@ at 6).
      - 5e4fc56, the release commit
      - both
      - make signoff RELEASE=1: SIGNOFF PASS under the release bars at both levels, record compared (17 and 18 figures), own checks pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 42
+     - cfb718f and 3b8b777
+     - top
+     - the top's own 0.64 mW rise: record bus trees upsized by the route stage's setup repair (+0.68 mW); rebuild of cfb718f gives 11.79 mW again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 43
+     - 5e4fc56, release build
+     - top
+     - timed gate-level simulation of short core resets at SS and FF: 180 of 180 cases keep the configuration reset; fails with the late copy cut
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 44
+     - 83ad079, GRADE=1200
+     - lane
+     - first layout at 833.33 ps with release 1.2's flow: placed 59.9% (+22.3 ps), sign-off slack, clocks, electrical, sdc pass; 12.99 mW
+     - +11.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,299
+   * - 44
+     - 83ad079, GRADE=1200
+     - top
+     - first layout at 833.33 ps: placed +89.3 ps, sign-off slack, clocks, electrical, sdc pass; flat +5.5 and +10.0 ps
+     - +20.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 5,035
+   * - 44
+     - 83ad079, DONT_USE_SIZES=
+     - lane
+     - the same with the synthesis bar on the small sizes lifted: placed 56.2%, 11.62 mW
+     - +12.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,052
+   * - 45
+     - 1c4af4c, fresh clone, GRADE=1200
+     - lane
+     - whole sign-off with the plan's lane: 27 checks pass, record fails (no row); 11.67 mW
+     - +14.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,057
+   * - 45
+     - 1c4af4c, fresh clone, GRADE=1200
+     - top
+     - whole sign-off: 28 checks pass, record and levels fail; own checks pass; 258.5 mW, hold buffers 9.98%
+     - +26.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 5,210
+   * - 46
+     - 697ded5
+     - both
+     - review of the grade's plan: ten findings, G1 to G10
      - 
      - 
      - 
