@@ -1666,21 +1666,21 @@ Offsets
 
 MACRO_EARLY stays -70 ps at SS and -47 ps at FF, because it is sized from
 the hold check at FF, which the period does not enter. Its cost is setup on
-the register-to-macro paths, which keep 833.33 - 27 - 50 - 90 = 666 ps at
-SS for the launching register, buffers and wire, with the offset at the high
-end of its tolerance. On the first layout the
-trimmed offset was built at -79.1 to -57.3 ps at SS and -55.5 to -37.8 ps at
-FF, 12.7 ps and 9.2 ps off plan at worst (20 ps allowed), and the top's hold
-buffers came to 7.19% of its cell area (10% allowed). Against the lane with
-the bar lifted the offset was built 16.8 ps and 8.9 ps off plan at worst,
-and the top's hold buffers came to 9.98%, at the edge of their budget,
-because hold repair in mode shift found 1,383 failing endpoints before
-repair against 1,067 (runs/45). That cause is not traced, and the grade's
-closure must bring the top's hold buffers back under the budget with room. The
-clock insertion at SS came to 572.8 ps against the 595 ps limit, 61 ps more
-than on the first layout, and the closure must keep it inside as well. The first layout shows
-no multi-register loop and no fixed latency beside a short stage, so no
-other offset is added.
+the register-to-macro paths, which keep 833.33 - 27 - 50 - 90 = 666 ps at SS
+for the launching register, buffers and wire, with the offset at the high
+end of its tolerance. On the first layout the trimmed offset was built at
+-79.1 to -57.3 ps at SS and -55.5 to -37.8 ps at FF, 12.7 ps and 9.2 ps off
+plan at worst (20 ps allowed), and the top's hold buffers came to 7.19% of
+its cell area (10% allowed). Against the lane with the bar lifted the offset
+was built 16.8 ps and 8.9 ps off plan at worst, and the top's hold buffers
+came to 9.98%, at the edge of their budget, because hold repair in mode
+shift found 1,383 failing endpoints before repair against 1,067 (runs/45).
+That cause is not traced, and the grade's closure must bring the top's hold
+buffers back under the budget with room. The clock insertion at SS came to
+572.8 ps against the 595 ps limit, 61 ps more than on the first layout, and
+the closure must keep it inside as well. The first layout shows no
+multi-register loop and no fixed latency beside a short stage, so no other
+offset is added.
 
 Threshold recovery
 ~~~~~~~~~~~~~~~~~~
@@ -1703,24 +1703,24 @@ that the grade needs. With the bar the lane places at 59.9%, 4.7 um2 under
 its ceiling, and draws 12.99 mW in the workload. With the bar lifted in the
 lane's synthesis it places at 56.2%, inside its band, and draws 11.62 mW.
 Its sign-off slack is +12.9 ps of setup and +9.3 ps of hold, and the router
-reports no violation (runs/44). The grade therefore lifts the bar in the lane's synthesis for
-area and power. The top keeps it, since it was not routed with these sizes
-and its area does not bind.
+reports no violation (runs/44). The grade therefore lifts the bar in the
+lane's synthesis for area and power. The top keeps it, since it was not
+routed with these sizes and its area does not bind.
 
-The specification's 58% is the utilization at which the outline was sized
-at RTL freeze, and the outline is release 1.2's. The floorplan check holds
-the placed lane to 56% to 60% around it, and the grade's lane sits 0.2
-points (14 um2) above the floor. If a later netlist places under 56%, the
-bar goes back on the smallest sizes first (``xp33`` and below) until the lane
-is inside its band, and the reserve register would add 1.9 to 2.4 points.
-With the bar lifted the lane's SLVT share is 6.2% and its hold buffers
-88.1 um2 (2.2%). The threshold recovery read +7.3 ps of setup in its own
-extraction, and sign-off +12.9 ps. The grade's build with the bar lifted
-places at 56.3% and reads 6.4%, 2.03%, +6.1 ps in the stage and +14.2 ps
-of setup and +10.1 ps of hold at sign-off (runs/45). Its hold margin of 10 ps is also taken in
-its own extraction, and sign-off reads +9.3 ps at FF, as release 1.2 read
-+8.3 ps after a stage with the same margin: the two extractions differ by
-about a picosecond on the shortest paths.
+The specification's 58% is the utilization at which the outline was sized at
+RTL freeze, and the outline is release 1.2's. The floorplan check holds the
+placed lane to 56% to 60% around it, and the grade's lane sits 0.2 points
+(14 um2) above the floor. If a later netlist places under 56%, the bar goes
+back on the smallest sizes first (``xp33`` and below) until the lane is
+inside its band, and the reserve register would add 1.9 to 2.4 points. With
+the bar lifted the lane's SLVT share is 6.2% and its hold buffers 88.1 um2
+(2.2%). The threshold recovery read +7.3 ps of setup in its own extraction,
+and sign-off +12.9 ps. The grade's build with the bar lifted places at 56.3%
+and reads 6.4%, 2.03%, +6.1 ps in the stage and +14.2 ps of setup and +10.1
+ps of hold at sign-off (runs/45). The recovery's hold margin of 10 ps is
+also taken in its own extraction, and sign-off reads +9.3 ps at FF, as
+release 1.2 read +8.3 ps after a stage with the same margin: the two
+extractions differ by about a picosecond on the shortest paths.
 
 Area
 ~~~~
