@@ -228,8 +228,11 @@ lanes. Where the two layouts differ by more than the measure, the row says so.
 * The top's own cells rose from 11.79 to 12.43 mW, nearly all in its combinational logic (3.32
   to 4.02 mW), with the same netlist from synthesis. The top was placed and repaired against the
   lane's new timing views, whose setup at ``rec_valid``, ``rec_first``, ``rst_core_n`` and
-  ``iq_out_ready`` grew by 28 to 70 ps while most other inputs' fell; which repairs took the
-  0.7 mW was not traced. The top's own goal still holds.
+  ``iq_out_ready`` grew by 28 to 70 ps while most other inputs' fell. The rise lies in the
+  buffer trees of the record bus (``rec_delay``, ``rec_phase``, ``rec_gain``) to the eight
+  lanes, +0.68 mW: on the new views the route stage's setup repair upsized 874 of their buffers
+  to BUFx6f and BUFx12f, where before it had rebuilt the trees with small buffers (runs/42). The
+  top's own goal still holds.
 
 Lane
 ----

@@ -164,7 +164,12 @@ Known limitations
   configuration's second reset after a short reset.
 * The top's own cells drew 0.64 mW more than on the layout before the
   lane's power measures, against the same netlist; which repairs took it
-  is not traced (``doc/power.rst``).
+  was not traced for the release (``doc/power.rst``).
+
+Since the release, top 94 has a case (``test=reset_core_capture``), a timed
+gate-level simulation of short core resets passed on the release's routed
+top (runs/43), and the 0.64 mW was traced to the record bus trees (runs/42).
+None of this changes the release's layouts.
 
 Rebuilding a release
 ~~~~~~~~~~~~~~~~~~~~
