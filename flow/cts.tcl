@@ -30,6 +30,19 @@ foreach port [get_ports -quiet {scan_in[*] scan_en scan_clk}] {
       -net_name port_net
   }
 }
+
+# CLOCK ROOTS
+# Left to the placer, the core's root moved 70 um between builds, and its scan gate stayed by
+# the ports. That gate then drove the whole way to the root in shift alone, so scan_clk reached
+# the core's tree up to 87 ps after the other trees, and a root off the middle lengthened the
+# memory branch and with it every register's insertion (runs/47). The three roots stand in the
+# channel above the lanes at the middle of the die.
+if {$design eq "zomba_fe"} {
+  source flow/macro_clock.tcl
+  set die [[ord::get_db_block] getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  clock_roots_place {u_clock_core u_clock_sample u_clock_host} $middle 149.0 4.0
+}
 detailed_placement
 
 # CLOCK TREE
@@ -39,7 +52,6 @@ detailed_placement
 set_wire_rc -clock -layer M5
 set tree_options [layout_tree_bounds 30 60]
 if {$design eq "zomba_fe"} {
-  source flow/macro_clock.tcl
   macro_clock_detach
   lappend tree_options {*}[layout_tree_single_gates]
 }

@@ -410,3 +410,36 @@ proc macro_clock_align_ungated {controller tolerance_ps} {
     $controller [llength $pins] [llength $added] [join [lmap cell $added {get_property [get_cells $cell] ref_name}] " "] \
     [macro_clock_mean $pins] [macro_clock_mean $core]]
 }
+
+# CLOCK ROOTS
+# Each controller's functional gate, scan gate and the OR that merges them are placed side by
+# side at a planned point, the core's group in the middle and the others beside it.
+proc clock_roots_place {controllers x_um y_um pitch_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set column 0
+  foreach controller $controllers {
+    set func [$block findInst $controller.u_func_gate.u_icg]
+    set scan [$block findInst $controller.u_scan_gate.u_icg]
+    if {$func eq "NULL" || $scan eq "NULL"} {
+      flow_check_fail "$controller has no functional or scan gate"
+    }
+    set loads [macro_clock_loads [[$func findITerm GCLK] getNet]]
+    set scan_loads [macro_clock_loads [[$scan findITerm GCLK] getNet]]
+    if {[llength $loads] != 1 || [llength $scan_loads] != 1 ||
+        [lindex [split [lindex $loads 0] /] 0] ne [lindex [split [lindex $scan_loads 0] /] 0]} {
+      flow_check_fail "the gates of $controller do not meet in one cell: $loads, $scan_loads"
+    }
+    set root [$block findInst [lindex [split [lindex $loads 0] /] 0]]
+    set x [expr {$x_um + $column * $pitch_um}]
+    set left [expr {round(($x - 1.0) * $dbu)}]
+    foreach inst [list $func $root $scan] {
+      $inst setLocation $left [expr {round($y_um * $dbu)}]
+      $inst setPlacementStatus PLACED
+      set left [expr {$left + [[$inst getMaster] getWidth]}]
+    }
+    puts [format "clock root of %s: %s, %s and %s at %.1f, %.1f um" $controller [$func getName] [$root getName] \
+      [$scan getName] $x $y_um]
+    set column [expr {$column == 0 ? -1 : ($column < 0 ? -$column : -$column - 1)}]
+  }
+}
