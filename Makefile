@@ -183,9 +183,9 @@ top-synth: $(TOP)/synth/zomba_fe.v
 layout_env = DESIGN=$(1) STAGE_DIR=$(2) SDC_FILE=$(3) LIB_FILES="$(4)" LEF_FILES="$(5)" \
 	NETLIST=$(6) INPUT_DB=$(7) FAULT_TCL=$(FAULT_TCL) DONT_USE="$(call dont_use_of,$(1))"
 LANE_LEFS := $(TECH_LEF) $(CELL_LEFS)
-LANE_FLOW := flow/load.tcl flow/checks.tcl flow/floorplan.tcl flow/floorplan_zomba_lane.tcl \
+LANE_FLOW := flow/load.tcl flow/checks.tcl flow/floorplan.tcl flow/floorplan_zomba_lane.tcl flow/pins_zomba_lane.csv \
 	flow/scan_swap.tcl flow/pdn_zomba_lane.tcl tools/tools.mk
-TOP_FLOW := flow/load.tcl flow/checks.tcl flow/floorplan.tcl flow/floorplan_zomba_fe.tcl \
+TOP_FLOW := flow/load.tcl flow/checks.tcl flow/floorplan.tcl flow/floorplan_zomba_fe.tcl flow/pins_zomba_fe.csv \
 	flow/scan_swap.tcl flow/pdn_zomba_fe.tcl tools/tools.mk
 
 $(LANE)/floorplan/inputs.sha: FORCE $(LANE)/synth/zomba_lane.v $(LANE_SDC) $(LANE_FLOW)

@@ -172,12 +172,12 @@ foreach name $south_order {
 }
 
 # NORTH PINS
-# Clocks, resets, AHB and test enter from the north.
+# Clocks, resets, AHB and test enter from the north, at the places that the pin placer gave
+# release 1.2, so that both grades keep its pins.
 set north_ports {}
 foreach port [get_ports *] {
   if {[lsearch -exact $south_order [get_name $port]] < 0} {
     lappend north_ports [get_name $port]
   }
 }
-set_io_pin_constraint -region top:* -pin_names $north_ports
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+flow_place_pin_table flow/pins_zomba_fe.csv $north_ports

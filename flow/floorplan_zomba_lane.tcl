@@ -30,23 +30,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # PINS
-# The output stream leaves on the south edge towards the top's south strip. Every other port
-# faces north, towards the history banks and the record wires, with hist_data in bit order so
-# that each bank's word lies under that bank.
-set stream_ports {}
-set north_ports {}
-foreach port [get_ports *] {
-  if {[string match iq_out_* [get_name $port]]} {
-    lappend stream_ports [get_name $port]
-  } else {
-    lappend north_ports [get_name $port]
-  }
-}
-set history_ports {}
-for {set bit 0} {$bit < 128} {incr bit} {
-  lappend history_ports "hist_data\[$bit\]"
-}
-set_io_pin_constraint -region bottom:* -pin_names $stream_ports
-set_io_pin_constraint -region top:* -pin_names $north_ports
-set_io_pin_constraint -group -order -pin_names $history_ports
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
+# Both grades keep release 1.2's pins, so that either lane drops into the same top. The table
+# holds the places that the pin placer gave release 1.2: the output stream on the south edge,
+# every other port on the north edge, and hist_data in bit order under its banks.
+flow_place_pin_table flow/pins_zomba_lane.csv [lmap port [get_ports *] {get_name $port}]
