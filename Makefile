@@ -522,7 +522,8 @@ test-handoff-manifest:
 # Both levels from their sources to GDS, the sign-off command on each, lane first, then the
 # project's own checks. Every step runs; the target fails if any of them failed. RECORD=1
 # rewrites the levels' rows of runs/signoff.csv from the run; otherwise the run is compared
-# with them. RELEASE=1 applies the release bars, under which no item may be open.
+# with them. RELEASE=1 applies the release bars, under which no item may be open. A grade's run
+# also compares both levels' LEF views with those of the 1.125 GHz build in OUTLINE_REFERENCE_BUILD.
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 
@@ -536,7 +537,7 @@ signoff: handoff
 	signoff run $(LANE_CONFIG) -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_lane >> $(SIGNOFF_FAILED)
 	signoff run $(TOP_CONFIG) -j $(JOBS) $(SIGNOFF_RECORD) || echo zomba_fe >> $(SIGNOFF_FAILED)
 	$(OWN_CHECKS_MAKE) own-checks check-floorplan lane-scan-shift top-scan-shift lane-final-equivalence \
-		top-final-equivalence || echo own-checks >> $(SIGNOFF_FAILED)
+		top-final-equivalence $(if $(GRADE),compare-outlines) || echo own-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "sign-off passed: zomba_lane, zomba_fe and the own checks"
 
@@ -713,7 +714,7 @@ bench-signoff-top-1200:
 CI_PARALLEL := 3
 CI_STEPS := bench-signoff-lane bench-signoff-top bench-signoff-lane-1200 bench-signoff-top-1200 model-test check-cases bench-assertions test-bench-assertions \
 	test-bench-saturate test-handoff-manifest test-skew-schedule-doc test-spare-inventory test-netlist-equivalence \
-	test-power-groups test-bench-rate \
+	test-power-groups test-bench-rate test-compare-outlines \
 	mutant-proof-top_010_in_top test-mutant-proofs ci-flow
 
 ci:
@@ -740,3 +741,4 @@ include flow/rollin.mk
 include flow/placement_slack.mk
 include flow/bench_rate.mk
 include flow/gls.mk
+include flow/outlines.mk
