@@ -497,8 +497,13 @@ figure is the plan's own or recomputed from it.
        register map and does not state this difference.
      - State both time equivalents for each grade in the grade's section
        and in the interface's strobe and sample rules.
-     - a bench run at each grade's period with a strobe 14.5 ns after the
-       last accepted one (to be written)
+     - ``test=overrun_window_1125`` among the extra bench runs of
+       ``zomba_fe`` and ``test=overrun_window_1200`` among those of
+       ``zomba_fe_1200``, each at its grade's period with three strobes
+       14.5 ns after the last accepted one, OVERRUN read after each and
+       the outputs checked against the model. ``make test-strobe-grades``
+       runs both cases at both periods, and each must fail on that read
+       at the other grade's period.
    * - G8
      - low
      - Figures that follow the period are given for 888.9 ps only: 18.31

@@ -174,7 +174,10 @@ earlier is ignored and counted in OVERRUN, and it neither pops samples nor
 applies a commit. The first strobe after the core domain leaves reset is
 always accepted. The 17 cycles are 15.11 ns at 1.125 GHz and 14.17 ns in the
 1.2 GHz grade (ID 0x5A4F_13nn), so a strobe 14.5 ns after the last accepted
-one is counted in OVERRUN by release 1.2 and accepted by the 1.2 GHz grade.
+one is accepted by the 1.2 GHz grade and counted in OVERRUN at 1.125 GHz.
+The strobe's time is seen to the cycle: at 1.125 GHz the later strobe is
+accepted too if the accepted one rose less than 0.28 ns before the edge
+that sampled it.
 The 4 cycles of the sample rule above are 3.56 ns and 3.33 ns.
 
 AHB-Lite slave

@@ -301,8 +301,9 @@ cycles, which is counted in cycles at both grades, keeps the write of
 period n + 1 (cycle 34 at the earliest) after the last read of period n
 (cycle 33). Because the interval is counted in cycles, its time differs
 between the grades: 15.11 ns at 1.125 GHz and 14.17 ns at 1.2 GHz. A strobe
-14.5 ns after the last accepted one is an overrun at 1.125 GHz and is
-accepted at 1.2 GHz. The 4-cycle rule of 'Sample numbering' is 3.56 ns and
+14.5 ns after the last accepted one is accepted at 1.2 GHz. At 1.125 GHz it
+is an overrun, unless the accepted strobe rose less than 0.28 ns before the
+edge that sampled it, since the later one is then sampled 17 cycles after. The 4-cycle rule of 'Sample numbering' is 3.56 ns and
 3.33 ns likewise.
 
 The path engine's record register and its history read-address register are

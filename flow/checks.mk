@@ -202,7 +202,7 @@ bench-assertions:
 	python3 scripts/bench_runs.py design.json files > $(BENCH_SIM)/files.f
 	for model in $(BENCH_MODELS); do echo $$model >> $(BENCH_SIM)/files.f; done
 	@failed=""; \
-	for run in $$(python3 scripts/bench_runs.py design.json runs signoff/zomba_fe.toml | tr ' ' ','); do \
+	for run in $$(python3 scripts/bench_runs.py design.json runs $(TOP_CONFIG) | tr ' ' ','); do \
 		name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
 		$(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM)/files.f) $$(echo $$run | tr ',' ' ') +period_ns=$(CLK_CORE_PERIOD_NS) \
 			> $(BENCH_SIM)/$$name.log 2>&1; status=$$?; \

@@ -1604,9 +1604,65 @@ def run_output_full(taps):
     return scenario
 
 
+# Strobes LATE_STROBE_PS after the last accepted one, a case for each grade. The bench drives every
+# rise of timebase_strobe just after a clk_core edge, and rounds the wait before the late strobe to
+# whole cycles at the run's clock. The late strobe then rises at the last edge before 14.5 ns, 16
+# cycles (14.22 ns) after the accepted one at 1.125 GHz and 17 cycles (14.17 ns) at 1.2 GHz, and
+# the design samples it at the first edge after 14.5 ns, as it would a strobe that rises exactly
+# 14.5 ns after the accepted one's rise. Against the shortest interval of 17 cycles it is an overrun
+# at 1.125 GHz and starts a period at 1.2 GHz. OVERRUN is read after each one, before the outputs
+# of a wrongly taken or ignored period reach the checks.
+LATE_STROBE_PS = 14500
+SHORTEST_INTERVAL = 17
+
+# Interval in cycles of the accepted strobe before each late one, 0 for the sample rate.
+REFERENCE_INTERVALS = (0, SHORTEST_INTERVAL, 0)
+
+
+def late_strobe_cycles(period_ps):
+    cycles = math.floor(LATE_STROBE_PS / period_ps + 0.5)
+    assert cycles == math.ceil(LATE_STROBE_PS / period_ps) - 1
+    return cycles
+
+
+def run_overrun_window(taps, name, period_ps):
+    accepted = late_strobe_cycles(period_ps) >= SHORTEST_INTERVAL
+    generator = random.Random(26)
+    scenario = Scenario(name, taps)
+    start(scenario, short_paths(generator, longest=30.0), 0xFF, carrier_offsets(generator))
+    scenario.strobes(30)
+    scenario.drain()
+    scenario.read(OVERRUN, 0, 0xFFFF)
+
+    # late strobes after one at the sample rate and after one at the shortest interval
+    for reference_interval in REFERENCE_INTERVALS:
+        scenario.strobes(4)
+        if reference_interval:
+            scenario.strobe_at(reference_interval, True)
+        # one cycle short, since the bench drives the strobe at the edge after the wait
+        scenario.idle(-1, LATE_STROBE_PS)
+        scenario.strobe_at(1, accepted)
+        scenario.idle(20)
+        scenario.read(OVERRUN, scenario.model.overrun, 0xFFFF)
+    assert scenario.model.overrun == (0 if accepted else len(REFERENCE_INTERVALS))
+    scenario.strobes(20)
+    scenario.drain()
+    scenario.check_flags(underrun=0, overflow=0)
+    scenario.finish()
+    return scenario
+
+
+def run_overrun_window_1125(taps):
+    return run_overrun_window(taps, "overrun_window_1125", GRADE_PERIODS_PS[0])
+
+
+def run_overrun_window_1200(taps):
+    return run_overrun_window(taps, "overrun_window_1200", GRADE_PERIODS_PS[1])
+
+
 RUNS = [run_workload, run_reset_sample, run_reset_core, run_reset_host, run_limits, run_banks, run_host, run_capture,
         run_align, run_commit_edges, run_reset_edges, run_host_race, run_reset_core_sweep, run_output_full,
-        run_reset_core_tags, run_reset_core_capture]
+        run_reset_core_tags, run_reset_core_capture, run_overrun_window_1125, run_overrun_window_1200]
 
 
 def main():

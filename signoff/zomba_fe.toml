@@ -47,4 +47,5 @@ max = 13.0
 top = "zomba_fe_tb"
 files = ["tb/zomba_fe_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=output_full", "+test=reset_core_sweep", "+test=reset_core_tags", "+test=reset_core_capture"]
+plusargs = ["+test=output_full", "+test=reset_core_sweep", "+test=reset_core_tags", "+test=reset_core_capture",
+            "+test=overrun_window_1125"]
