@@ -715,7 +715,8 @@ CI_PARALLEL := 3
 CI_STEPS := bench-signoff-lane bench-signoff-top bench-signoff-lane-1200 bench-signoff-top-1200 model-test check-cases bench-assertions test-bench-assertions \
 	test-bench-saturate test-handoff-manifest test-skew-schedule-doc test-spare-inventory test-netlist-equivalence \
 	test-power-groups test-bench-rate test-compare-outlines test-strobe-grades \
-	mutant-proof-top_010_in_top test-mutant-proofs ci-flow
+	mutant-proof-top_010_in_top test-mutant-proofs mutant-port-proofs test-mutant-port-proofs lane-rules-bench \
+	test-lane-rules-bench ci-flow
 
 ci:
 	$(MAKE) -j $(CI_PARALLEL) --output-sync=target ci-steps
@@ -743,3 +744,4 @@ include flow/bench_rate.mk
 include flow/gls.mk
 include flow/outlines.mk
 include flow/strobe_grades.mk
+include flow/mutant_attempts.mk

@@ -87,19 +87,29 @@ def miter(config, port_list, work):
     warm_steps = 2 * config.get("reset_edges", 4)
     inputs = [p for p in port_list if p[1] == "input"]
     outputs = [p for p in port_list if p[1] == "output"]
+    tied = config.get("tie", {})
 
     def vector(width):
         return f"[{width - 1}:0] " if width > 1 else ""
 
     lines = ["module miter ("]
-    lines.append(",\n".join(f"  input wire {vector(w)}{name}" for name, _, w in inputs))
+    lines.append(",\n".join(f"  input wire {vector(w)}{name}" for name, _, w in inputs if name not in tied))
     lines.append(");")
+    lines.append("")
+    # A tied input is a constant of both copies, so that what it alone feeds drops out.
+    for name, _, width in inputs:
+        if name in tied:
+            lines.append(f"  wire {vector(width)}{name} = {width}'d{tied[name]};")
     lines.append("")
     lines.append("  // GLOBAL STEP")
     lines.append("  (* gclk *) reg global_clock;")
     lines.append("  reg [7:0] step = 8'd0;")
     lines.append("  always @(posedge global_clock) if (step != 8'hff) step <= step + 8'd1;")
     lines.append(f"  wire warm = step < 8'd{warm_steps};")
+    lines.append("")
+    lines.append("  // PROBES")
+    for name, width, _ in config.get("probes", []):
+        lines.append(f"  wire {vector(width)}{name};")
     lines.append("")
     lines.append("  // COPIES")
     for copy in ("gold", "mutant"):
@@ -127,7 +137,9 @@ def miter(config, port_list, work):
     lines.append("  // OUTPUTS")
     gold = ", ".join(f"gold_{name}" for name, _, _ in outputs)
     mutant = ", ".join(f"mutant_{name}" for name, _, _ in outputs)
-    lines.append(f"  always @* assert ({{{gold}}} == {{{mutant}}});")
+    # Checks of the config are proved with the outputs, in the same assertion.
+    checks = "".join(f" && ({check})" for check in config.get("checks", []))
+    lines.append(f"  always @* assert (({{{gold}}} == {{{mutant}}}){checks});")
     lines.append("endmodule")
     path = work / "miter.sv"
     path.write_text("\n".join(lines) + "\n")
@@ -152,6 +164,16 @@ def share(config):
     return "".join(command + "\n" for command in commands)
 
 
+# PROBES
+# A probe is a wire of the miter that carries a signal inside a copy, so that a check can read it.
+# Probes are connected after the memories are mapped, so that a word reads as copy.name[index].
+def probes(config):
+    commands = [f"connect -set {name} {path}" for name, _, path in config.get("probes", [])]
+    if commands:
+        commands = ["cd miter"] + commands + ["cd .."]
+    return "".join(command + "\n" for command in commands)
+
+
 # MODEL
 # The miter is flattened, its clocks become ordinary inputs sampled at every global step, and
 # every register starts at zero.
@@ -166,9 +188,9 @@ setattr -unset keep_hierarchy -unset keep
 setattr -mod -unset keep_hierarchy -unset keep
 proc
 flatten
-{share(config)}memory_nordff
+memory_nordff
 memory_map
-clk2fflogic
+{probes(config)}{share(config)}clk2fflogic
 opt_clean
 setundef -zero -init
 chformal -cover -live -fair -remove
@@ -241,7 +263,9 @@ setattr -unset keep_hierarchy -unset keep
 setattr -mod -unset keep_hierarchy -unset keep
 proc
 flatten
-{share(config)}setundef -zero -init
+memory_nordff
+memory_map
+{probes(config)}{share(config)}setundef -zero -init
 """)
     subprocess.run(["sby", "-f", str(work / "trace.sby")], cwd=work, capture_output=True, text=True)
     found = list((work / "trace").glob("engine_0/trace*.vcd"))
