@@ -398,10 +398,11 @@ figure is the plan's own or recomputed from it.
        later, and the coefficient gets one more register (36 flip-flops)
        so that its path is 14 cycles. The lane then has 28 gates at its
        root. The plan should say so beside the 416 flip-flops.
-     - the lane's sum latency assertion at 18 cycles, the assertion that no
-       gate enable is set while the lane gate is closed, ``test=banks`` and
-       ``test=workload`` against the model, and the four-state run for the
-       new tag, all on the RTL with the stage in (to be written)
+     - nothing: the reserve register is not built, so no run covers this
+       finding. The runs that it will need are the lane's sum latency
+       assertion at 18 cycles, the assertion that no gate enable is set
+       while the lane gate is closed, ``test=banks`` and ``test=workload``
+       against the model, and the four-state run for the new tag.
    * - G2
      - medium
      - With the reserve register in, ``word_enable_q`` clears 21 cycles
@@ -418,9 +419,10 @@ figure is the plan's own or recomputed from it.
      - With the reserve stage, ``DRAIN_CYCLES`` becomes 22, and 'Timing of a
        period', 'Lane ports' and 'Lane clock gates' list every moved offset,
        port timing and assertion value.
-     - the lane's gate assertion, which must fail the bench at a drain of 20
-       with the stage in, the sum latency assertion, and
-       ``test=reset_core_sweep`` over edges 40 to 46 (to be written)
+     - nothing: the reserve register is not built. It will need the lane's
+       gate assertion, which must fail the bench at a drain of 20 with the
+       stage in, the sum latency assertion, and ``test=reset_core_sweep``
+       over edges 40 to 46.
    * - G3
      - low
      - Where the reserve register goes cannot be decided from the text. 416
@@ -437,8 +439,8 @@ figure is the plan's own or recomputed from it.
        the register lists of the two sections agree, and count every added
        register and the gate in 'Area' and in the power margin. The lane
        still fits, at 58.6% placed at the high end.
-     - a synthesis of the lane with the stage in, with its area and the
-       slack of the filter class (to be written)
+     - nothing: the reserve register is not built, and no lane with it has
+       been synthesized.
    * - G4
      - medium
      - The flat setup slack across the lane boundary is +5.5 ps at SS, 0.7%
@@ -454,8 +456,9 @@ figure is the plan's own or recomputed from it.
        give the worst path split into its top part, lane part and clocks,
        with the cause of the 24 ps. The port budgets must leave a stated
        margin for it.
-     - ``make check-flat-timing`` on the ``zomba_fe_1200`` build with the
-       lane of ``zomba_lane_1200``
+     - ``make check-flat-timing`` among the own checks of the grade's
+       record run (runs/51), on the ``zomba_fe_1200`` build with the lane of
+       ``zomba_lane_1200``
    * - G5
      - medium
      - With the bar lifted, the lane places at 56.2%, 0.2 points (14.1 um2,
@@ -468,7 +471,8 @@ figure is the plan's own or recomputed from it.
        56.2% meets the required 58%, and name the step taken below 56% (for
        example a narrower lift that keeps part of the fractional sizes
        barred, or the reserve register, which gives 57.9% to 58.4%).
-     - the floorplan check in CI on the ``zomba_lane_1200`` build
+     - the floorplan check among the own checks of the grade's record run
+       (runs/51), on the ``zomba_lane_1200`` build
    * - G6
      - medium
      - 'Paths by class', the flat figures, the lane's hold buffers (2.14%)
@@ -485,7 +489,8 @@ figure is the plan's own or recomputed from it.
        lane, and explain the +9.3 ps of hold (a path under 10 ps before the
        recovery, or a gap between the stage's timing and sign-off).
      - the sign-off run of ``zomba_lane_1200`` (setup at SS, hold at FF), and
-       the own SLVT-share and hold-buffer checks on its routed lane
+       the own SLVT-share and hold-buffer checks on its routed lane, in the
+       grade's record run (runs/51)
    * - G7
      - low
      - The overrun window and the sample rule of 'Sample numbering' count
@@ -503,7 +508,7 @@ figure is the plan's own or recomputed from it.
        14.5 ns after the last accepted one, OVERRUN read after each and
        the outputs checked against the model. ``make test-strobe-grades``
        runs both cases at both periods, and each must fail on that read
-       at the other grade's period.
+       at the other grade's period (runs/49).
    * - G8
      - low
      - Figures that follow the period are given for 888.9 ps only: 18.31
@@ -516,8 +521,9 @@ figure is the plan's own or recomputed from it.
      - Give the grade's value beside each period-dependent figure, or cite
        'Speed grade of 1.2 GHz' there, and recompute the register-to-macro
        sum from the planned offset.
-     - none, a text fix. The constraints take the period from
-       ``CLK_CORE_PERIOD_PS``.
+     - a text fix. The constraints take the period from
+       ``CLK_CORE_PERIOD_PS``, which the sign-off command's sdc and slack
+       checks of the grade's record run read (runs/51).
    * - G9
      - low
      - The top's own cells draw 12.20 mW in the first layout, 0.65 mW (5.1%)
@@ -528,7 +534,8 @@ figure is the plan's own or recomputed from it.
        this unexplained 0.65 mW.
      - Explain the lower power of the first layout's top, or take the
        figure of the top that goes forward.
-     - the sign-off power check of ``zomba_fe_1200`` in the workload
+     - the sign-off power check of ``zomba_fe_1200`` in the workload, in
+       the grade's record run (runs/51)
    * - G10
      - low
      - 'Area' says that the 4,210.7 um2 under the ceiling include the
@@ -537,7 +544,8 @@ figure is the plan's own or recomputed from it.
        row differs by 35.9 um2. The utilizations agree only with the taps
        and ties added (4,131.2 / 7,017.9 = 58.9%).
      - Label the column as cell area without taps and ties, or add them.
-     - none, a text fix
+     - a text fix. The floorplan check of the grade's record run (runs/51)
+       gives the placed lane's utilization with taps and ties.
 
 The review checked the following and found them sound:
 
@@ -582,5 +590,7 @@ The review checked the following and found them sound:
 * The power sums: eight lanes and the top's own cells give 114.8, 115.8,
   116.1 and 105.2 mW, as in the table.
 
-The specification now carries the text fixes of all ten findings. What was
-run for them, and what is still to be written, is in runs/45 and runs/46.
+The specification carries the text fixes of all ten findings. G1 to G3 are
+about the reserve register, which is not built, so no run covers them. The
+other findings are covered by the runs named in the table: G7 by runs/49,
+the rest by the grade's record run (runs/51).
