@@ -24,6 +24,8 @@ help:
 	@echo "         check-dont-use test-check-dont-use test-floorplan-pending"
 	@echo "         rollin-equivalence test-rollin-equivalence power-signoff power-groups test-power-groups"
 	@echo "         placement-slack test-bench-rate gls-reset-short test-gls-reset-short"
+	@echo "         compare-outlines test-compare-outlines test-strobe-grades mutant-port-proofs"
+	@echo "         test-mutant-port-proofs lane-rules-bench test-lane-rules-bench"
 	@echo "         GRADE=1200 builds the 1.2 GHz grade"
 
 # PLATFORM
@@ -458,7 +460,7 @@ top-views: $(TOP)/views/zomba_fe.lef
 # The README's picture of the routed top, drawn from its final DEF and committed with it.
 top-picture: $(TOP)/final/zomba_fe.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(TOP)/final/zomba_fe.def \
-		-rd lefs="$(TOP_LEFS)" -rd out=$(ROOT)/doc/images/zomba_fe_routed.png -rd width=900
+		-rd lefs="$(TOP_LEFS)" -rd out=$(ROOT)/doc/images/zomba_fe$(GRADE_SUFFIX)_routed.png -rd width=900
 
 # SPARE CELLS
 # The inventory of both routed levels, which fails where a level's spares leave 1% to 2% of

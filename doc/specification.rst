@@ -1022,6 +1022,12 @@ The south edge carries 545 pins, about one every micron, and the north edge
 131. The top grid has M7 straps over the whole die, fed from the chip's M8
 straps, above the lanes' own grids.
 
+The south pins are placed at computed positions. The north pins and every
+lane pin stand at the places that the pin placer gave release 1.2, which
+the floorplans read from ``flow/pins_zomba_fe.csv`` and
+``flow/pins_zomba_lane.csv``. Left to the pin placer, they moved with every
+netlist, so a new synthesis gave other pins (runs/50).
+
 As built
 ~~~~~~~~
 
@@ -1149,6 +1155,17 @@ for the ``rclk`` and ``wclk`` of each register file, see 'Clock gates of the
 top'), the top's other gates and its registers. Each
 lane builds its own ``clk_core`` and ``smp_clk`` trees below the clock gate
 at its root.
+
+Each clock controller merges its functional gate and its scan gate in an
+OR that drives the root of its tree. The clock tree stage places the three
+cells of each controller side by side in the channel between the lanes and
+the memory row, at the middle of the die: the core's at 316.5 um, the sample
+controller's 4 um west and the bus controller's 4 um east, at 149.0 um.
+Each scan gate then drives only its own OR, so that scan_clk reaches the
+three trees in shift as their own clocks do in operation, and the memory
+branch starts from the middle of the memory row. Left to the placer, the
+core's root moved by 70 um between builds and took the insertion and the
+hold buffers with it (runs/47).
 
 The core clock controller's own registers (the two stages of its shift
 synchronizer, ``func_enable`` and ``pulse_count``) hang on the root ahead of
@@ -1674,12 +1691,15 @@ end of its tolerance. On the first layout the trimmed offset was built at
 plan at worst (20 ps allowed), and the top's hold buffers came to 7.19% of
 its cell area (10% allowed). Against the lane with the bar lifted the offset
 was built 16.8 ps and 8.9 ps off plan at worst, and the top's hold buffers
-came to 9.98%, at the edge of their budget, because hold repair in mode
-shift found 1,383 failing endpoints before repair against 1,067 (runs/45).
-That cause is not traced, and the grade's closure must bring the top's hold
-buffers back under the budget with room. The clock insertion at SS came to
-572.8 ps against the 595 ps limit, 61 ps more than on the first layout, and
-the closure must keep it inside as well. The first layout shows no
+came to 9.98%, at the edge of their budget, and the insertion at SS to
+572.8 ps (runs/45). Both came from the clock roots, which the placer had
+put 50 um east of the middle, and the roots are now placed (see 'Clock
+tree and skew schedule'). With them placed and release 1.2's pins, the
+grade's top has 7.46% of hold buffers and 521.7 ps of insertion, and the
+offset is built 17.7 ps and 7.6 ps off plan at worst after the trim
+(runs/51). Before the trim it was 28.9 ps off at SS, because the routed
+register tree came 25 ps later in the west carriers than in the east while
+the memory branch stayed flat, which the trim corrects pin by pin. The first layout shows no
 multi-register loop and no fixed latency beside a short stage, so no other
 offset is added.
 

@@ -123,3 +123,71 @@ At the tree stage, on each build's placed top:
      - 188.8 um2
      - 341.1 um2
      - 212.5 um2
+
+At sign-off
+-----------
+
+The grade's record run (runs/51) builds the roots as placed, with release
+1.2's pins (runs/50). A trial of the roots alone on runs/45's placement
+(commit bafe2bb, not a record) is given beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top at sign-off
+     - Release 1.2 (runs/39)
+     - runs/44
+     - runs/45
+     - Roots placed, runs/45's placement (trial)
+     - 1.2 GHz, runs/51
+     - 1.125 GHz, runs/51
+   * - Hold buffers, share of cell area
+     - 7.00%
+     - 362.0 um2
+     - 520.1 um2, 9.98%
+     - 362.7 um2
+     - 377.8 um2, 7.46%
+     - 306.0 um2, 6.13%
+   * - Shift-mode hold repair at the tree stage
+     -
+     - 1,067 endpoints, 2,743 buffers
+     - 1,383, 4,035
+     - 851, 2,621
+     - 1,142, 2,914
+     -
+   * - clk_core insertion at SS
+     - 530.1 ps
+     - 511.7 ps
+     - 572.8 ps
+     - 510.6 ps
+     - 521.7 ps
+     - 492.2 ps
+   * - Skew apart from the offsets, SS and FF
+     - 36.5, 32.6 ps
+     -
+     - 41.5, 40.7 ps
+     - 33.2, 31.4 ps
+     - 53.4, 40.1 ps
+     - 32.7, 26.7 ps
+   * - MACRO_EARLY off plan before the trim, SS and FF
+     -
+     -
+     - 20.3, 17.5 ps
+     - 9.8, 8.9 ps
+     - 28.9, 20.1 ps
+     - 7.1, 4.2 ps
+   * - MACRO_EARLY off plan after the trim, SS and FF
+     - 14.8, 12.0 ps
+     - 12.7, 9.2 ps
+     - 16.8, 8.9 ps
+     - 7.9, 8.9 ps
+     - 17.7, 7.6 ps
+     - 7.0, 5.5 ps
+
+The hold buffers are back at release 1.2's share and the insertion under
+release 1.2's. With release 1.2's pins the grade's register tree came out
+about 25 ps later in the west carriers than in the east, which put
+MACRO_EARLY 28.9 ps off plan before the trim at the four banks of carrier
+0. The trim brings it to 17.7 ps, 2.3 ps inside the limit, and the release
+note lists that margin as a risk. Its cause lies in the routed skew of the
+register tree, within the tree builder's bound of 30 ps, not in the roots.

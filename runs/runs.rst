@@ -25,7 +25,10 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``39-release-1.2-record.rst``, ``40-top-setup-fall.rst``,
 ``41-release-1.2-release.rst``, ``42-top-own-power-trace.rst``,
 ``43-reset-short-gate-level.rst``, ``44-first-layout-1200.rst``,
-``45-grade-build-with-plan.rst``, ``46-grade-plan-review.rst``. From
+``45-grade-build-with-plan.rst``, ``46-grade-plan-review.rst``,
+``47-top-clock-roots.rst``, ``48-mutant-survivor-proofs.rst``,
+``49-overrun-window-grades.rst``, ``50-grade-outlines-and-pins.rst``,
+``51-release-1.3-record.rst``. From
 runs/11 on, every layout step ran at 4 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -1066,3 +1069,103 @@ at 6).
      - 
      - 
      - 
+   * - 47
+     - 89beba3 and bafe2bb, GRADE=1200
+     - top
+     - tree stage rerun on the placed tops of runs/44 and runs/45 with a report of shift-mode hold ahead of repair; roots placed: shift repair 1,383 to 851 endpoints, registers 576.6 to 529.6 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 47
+     - bafe2bb, GRADE=1200, trial
+     - top
+     - sign-off of the top on runs/45's placement with the roots placed, stopped after slack passed: hold buffers 362.7 um2, insertion 510.6 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 47
+     - c6f52e5, GRADE=1200, fresh, trial
+     - both
+     - whole sign-off with the roots placed and release 1.2's pins: 27 and 28 checks pass, record and levels fail (no row); hold buffers 7.46%, insertion 521.7 ps
+     - +25.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,062
+   * - 48
+     - 89beba3
+     - lane, top
+     - mutant survivors: seven proved under two rules checked in the bench, lane 94 and top 100 undecided
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 49
+     - 89beba3
+     - top
+     - overrun window cases at both grades, each failing at the other grade's period
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 50
+     - 89beba3 and c6f52e5
+     - both
+     - LEF views compared: 286 lane and 100 top pins moved; pin tables; the lane floorplan at release 1.2's pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 51
+     - b088466, fresh clone
+     - lane
+     - record, 1.125 GHz: SIGNOFF PASS, 12.795 mW
+     - +12.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,239
+   * - 51
+     - b088466, fresh clone
+     - top
+     - record, 1.125 GHz: SIGNOFF PASS, own checks pass, 267.2 mW
+     - +52.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,990
+   * - 51
+     - b088466, fresh clone, GRADE=1200
+     - lane
+     - record, 1.2 GHz: SIGNOFF PASS, 11.740 mW
+     - +12.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,054
+   * - 51
+     - b088466, fresh clone, GRADE=1200
+     - top
+     - record, 1.2 GHz: SIGNOFF PASS, own checks and outlines pass, 259.8 mW
+     - +25.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,062
