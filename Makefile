@@ -505,7 +505,7 @@ handoff: lane-gds lane-views top-gds top-views spare-cells
 	rm -rf $(HANDOFF)
 	$(call handoff_level,zomba_lane,$(BUILD))
 	$(call handoff_level,zomba_fe,$(BUILD))
-	cp doc/skew_schedule.rst $(HANDOFF)/
+	cp doc/skew_schedule$(GRADE_SUFFIX).rst $(HANDOFF)/skew_schedule.rst
 	cp $(BUILD)/spare_cells.rst $(HANDOFF)/
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.txt
 	@ls $(HANDOFF)/*

@@ -157,12 +157,12 @@ test-own-checks: test-check-hold-area test-check-slvt-share test-check-clocks te
 	test-check-reset-unknowns test-check-capture test-skew-schedule-doc
 
 # SKEW SCHEDULE HAND-OFF
-# Regenerates the committed document from the clock check's table; SCHEDULE_RUN names the
-# commit that built the layout.
+# Regenerates the committed document of the grade from the clock check's table; SCHEDULE_RUN
+# names the commit that built the layout.
 SCHEDULE_RUN ?= the current build
 skew-schedule: check-clocks
 	python3 scripts/skew_schedule_doc.py --schedule $(CHECKS)/skew_schedule.csv --run "$(SCHEDULE_RUN)" \
-		--clocks $(CLOCK_RUN) --out doc/skew_schedule.rst
+		--clocks $(CLOCK_RUN) --out doc/skew_schedule$(GRADE_SUFFIX).rst
 
 # A flat session that can't time the served paths leaves served_paths.error in place of the
 # table and goes on, so that the clock checks still run. The paths are judged here instead.
