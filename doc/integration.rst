@@ -207,23 +207,23 @@ Clocks
      - Uncertainty, setup and hold
      - Source
    * - ``clk_core``
-     - 0.8889 ns
-     - x = 322.332 um
+     - 0.8889 ns, 0.83333 ns in the 1.2 GHz grade
+     - x = 321.372 um
      - 27 ps, 8 ps
      - chip PLL
    * - ``smp_clk``
      - 4.0690 ns
-     - x = 320.220 um
+     - x = 318.684 um
      - 120 ps, 8 ps
      - the clock of the router's stream registers
    * - ``hclk``
      - 2.5 ns
-     - x = 322.716 um
+     - x = 320.988 um
      - 75 ps, 8 ps
      - fabric
    * - ``scan_clk``
      - 10 ns
-     - x = 321.180 um
+     - x = 319.452 um
      - 100 ps, 8 ps
      - tester, mode shift only
 
@@ -237,38 +237,36 @@ Insertion
 ~~~~~~~~~
 
 The port budgets count from the mean arrival of the port's clock at the top's
-own registers, not from the clock pin. The table gives that mean, measured
-from the clock pin in the sign-off run with the 5% derates, and the latest
-``clk_core`` sink across the hierarchy.
+own registers, not from the clock pin. The table gives the ``clk_core``
+mean, measured from the clock pin in the flat clock sessions of the record
+runs of release 1.3 with the 5% derates (runs/51), and the latest
+``clk_core`` sink across the hierarchy. The clock tree stage delays the
+``smp_clk`` and ``hclk`` roots until their registers arrive with those of
+``clk_core`` (within 10 ps at placement), and ``scan_clk`` reaches the
+three trees through their controllers beside the roots, so their means
+follow the ``clk_core`` mean; they were not measured for release 1.3.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Mean register arrival at SS
-     - Mean register arrival at FF
-     - Latest sink
-   * - ``clk_core``
-     - 452 ps
-     - 278 ps
-     - 496.5 ps at SS (at most 595 ps), 307.8 ps at FF
-   * - ``smp_clk``
-     - 451 ps
-     - 273 ps
-     -
-   * - ``hclk``
+   * - Grade
+     - Mean ``clk_core`` register arrival at SS
+     - At FF
+     - Latest ``clk_core`` sink (at most 595 ps at SS)
+   * - 1.125 GHz
      - 470 ps
-     - 266 ps
-     -
-   * - ``scan_clk``, mode shift
-     - 565 ps
-     - 319 ps
-     -
+     - 288 ps
+     - 492.2 ps at SS, 307.2 ps at FF
+   * - 1.2 GHz
+     - 503 ps
+     - 312 ps
+     - 521.7 ps at SS, 330.0 ps at FF
 
 Every register on a port path lies within 5% of the period of that mean
-(44 ps for ``clk_core``, 203 ps for ``smp_clk``, 125 ps for ``hclk``), and the
-block was closed with that spread. As built, the farthest is 19.2 ps
-from its mean.
+(44 ps for ``clk_core``, 42 ps in the 1.2 GHz grade, 203 ps for ``smp_clk``,
+125 ps for ``hclk``), and the block was closed with that spread. The sign-off
+command's clocks check holds every port register to it at both grades
+(runs/51).
 
 The chip's tree should clock the registers that talk to the block at the
 block's mean arrival. Skew from that point comes out of the chip's side of
@@ -520,7 +518,9 @@ release 1.1 set both. From the base of release 1.2 that rule is in the RTL,
 and ID reads 0x5A4F_1200. Bits 15:8 give the base-layer release and bits 7:0
 the metal revision, so host software tells 0x5A4F_1100 (release 1.1),
 0x5A4F_1101 (release 1.1.1) and 0x5A4F_1200 apart, and with them the
-SATURATE rule (interface document, section 'Identification').
+SATURATE rule (interface document, section 'Identification'). Release 1.3
+reads 0x5A4F_1300 at both grades, and the overrun window of 17 cycles is
+15.11 ns at 1.125 GHz and 14.17 ns at 1.2 GHz.
 
 Test
 ----
