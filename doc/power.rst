@@ -1,6 +1,89 @@
 Power
 =====
 
+Release 1.3
+-----------
+
+Release 1.3 has two grades, measured at TT in the bench's workload by the
+sign-off command's power check on the layouts of the record runs (runs/51,
+commit b088466). ``make power-signoff power-groups`` on those builds wrote
+the tables by group, unit and block, committed as
+``doc/power_tables_1125.rst`` and ``doc/power_tables_1200.rst``. The
+memories' figures, and so the chip's, are estimates from their abstract
+models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz
+     - Goal
+     - 1.2 GHz
+     - Goal
+   * - Lane
+     - 12.795 mW
+     - at most 13.0 mW
+     - 11.740 mW
+     - at most 12.87 mW
+   * - Chip (estimate)
+     - 267.23 mW
+     - at most 280 mW
+     - 259.78 mW
+     - at most 268.9 mW
+   * - The top's own cells
+     - 11.82 mW
+     - at most 13.0 mW
+     - 12.71 mW
+     - at most 12.85 mW
+   * - Lanes and the top's own cells
+     - 114.18 mW
+     - at most 117 mW
+     - 106.63 mW
+     -
+
+.. list-table:: The top by group, mW
+   :header-rows: 1
+
+   * - Group
+     - 1.125 GHz
+     - 1.2 GHz
+   * - Clock tree buffers and inverters
+     - 3.351 (405 cells)
+     - 4.135 (494 cells)
+   * - Clock gates
+     - 0.608
+     - 0.592
+   * - Register clock pins
+     - 3.471
+     - 3.679
+   * - Registers, data
+     - 0.811
+     - 0.814
+   * - Combinational logic
+     - 3.540
+     - 3.443
+   * - History banks (estimate)
+     - 138.785
+     - 138.875
+   * - Path-state register files (estimate)
+     - 14.262
+     - 14.275
+   * - Lanes, eight copies of the lane's run
+     - 102.362
+     - 93.917
+
+The 1.125 GHz lane is release 1.2's, so its power is release 1.2's. The
+top's own cells there draw 0.61 mW less than in release 1.2, on a layout
+with the clock roots placed, 0.9 points less of hold buffers and 38 ps less
+insertion (runs/47); the groups of the two layouts were not compared. At 1.2 GHz the lane's power falls by 1.06 mW with the
+lifted synthesis bar, while the top's clock tree grows: 494 cells (461 tree
+buffers) against 405 (378), and 4.14 mW against 3.35 mW, of which the
+faster clock explains 0.22 mW. What built the extra 83 tree buffers was not
+traced; the top's own cells drew 12.00 mW in runs/45 with the earlier pins.
+
+Release 1.2
+-----------
+
 Release 1.2 lowers the power of Zomba-FE by clock gating, synthesis weighed by the workload and
 thresholds chosen by slack, with the function unchanged. At TT in the bench's workload the chip
 draws 267.9 mW, against 312.4 mW at the 1.2 base (runs/23). The 32 history banks and the three
