@@ -2,11 +2,184 @@ Zomba-FE releases
 =================
 
 Zomba-FE is the fading engine of one MIMO link as a hard block for the
-emulator chip: a top level (``zomba_fe``) in ASAP7 at 1.125 GHz with eight
-hardened lanes (``zomba_lane``), 32 history SRAMs and 3 path-state register
-files. Each release is a commit on main, given below by its full hash,
-whose ``make signoff`` rebuilds both levels from the RTL to GDS. That of
-1.1.1 rebuilds the base of 1.1 and makes the metal-only change on it.
+emulator chip: a top level (``zomba_fe``) in ASAP7 with eight hardened lanes
+(``zomba_lane``), 32 history SRAMs and 3 path-state register files, at
+1.125 GHz and, from release 1.3, at 1.2 GHz as well. Each release is a
+commit on main, given below by its full hash, whose ``make signoff``
+rebuilds both levels from the RTL to GDS. That of 1.1.1 rebuilds the base
+of 1.1 and makes the metal-only change on it.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``. It
+carries two speed grades of the same design, signed off at that commit:
+``clk_core`` at 1.125 GHz (``zomba_lane``, ``zomba_fe``) and at 1.2 GHz
+(``zomba_lane_1200``, ``zomba_fe_1200``). ID reads 0x5A4F_1300 at both. The
+ports, the register map, the outlines and the pins are those of release
+1.2 at both grades, so either grade takes release 1.2's place in the chip.
+The 1.125 GHz lane is release 1.2's lane, the same DEF byte for byte.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The 1.2 GHz grade: its configurations, limits and design
+       descriptions, ``make GRADE=1200``, constraints that read the period
+       from ``CLK_CORE_PERIOD_PS``, and a lane synthesis without the bar on
+       the ``xp`` and ``x1p`` sizes (specification, section 'Speed grade of
+       1.2 GHz').
+     - The chip asks for a faster grade. No class of path failed at
+       833.33 ps, so the pipeline stays (runs/44); the lifted bar gives back
+       the lane's area and power (runs/45).
+   * - ID 0x5A4F_1300.
+     - A new netlist at both grades.
+   * - The clock tree stage places each clock controller's functional
+       gate, OR and scan gate together in the channel above the lanes at
+       the middle of the die (section 'Clock tree and skew schedule').
+     - The placer had put the core's root 50 um east of the middle, while
+       its scan gate stayed by the ports. In shift the scan gate drove the
+       long wire to the root alone, so scan_clk reached the core's tree
+       60 ps after the sample tree, and the longer memory branch made every
+       register 48 ps later. The grade's top had hold buffers at 9.98% of
+       its cell area and 572.8 ps of insertion (runs/45, runs/47).
+   * - The lane's pins and the top's north pins are placed from tables of
+       release 1.2's places (``flow/pins_zomba_lane.csv``,
+       ``flow/pins_zomba_fe.csv``), and ``make signoff GRADE=1200`` compares
+       both grades' LEF views.
+     - The pin placer placed them anew for every netlist: the grade's views
+       had 286 lane pins and 100 top pins at other places (runs/50).
+   * - Cases ``overrun_window_1125`` and ``overrun_window_1200`` among each
+       grade's extra bench runs, and ``make test-strobe-grades``.
+     - Review finding G7: a strobe 14.5 ns after the last accepted one is
+       an overrun at 1.125 GHz and is accepted at 1.2 GHz (runs/49).
+   * - Proofs of seven mutant survivors at the lane's ports, under two rules
+       that ``make lane-rules-bench`` checks in every bench run.
+     - Lane 2, 29, 105, 106 and 111 and top 30 and 110 were argued, not
+       proved (runs/48).
+   * - The hand-off carries the skew schedule of the grade it builds
+       (``doc/skew_schedule.rst``, ``doc/skew_schedule_1200.rst``).
+     - It carried release 1.2's schedule for either grade. The change came
+       after the release commit and touches no layout.
+
+Sign-off
+~~~~~~~~
+
+``make signoff RECORD=1`` and ``make signoff GRADE=1200 RECORD=1
+OUTLINE_REFERENCE_BUILD=...``, run side by side at 4 threads and 7 cores
+each on fresh clones of commit b088466 into empty build folders, gave
+SIGNOFF PASS on all four configurations with every power goal met, every
+own check passing and both grades' LEF views equal, and wrote
+``runs/signoff.csv`` (runs/51). ``make signoff RELEASE=1`` and ``make
+signoff GRADE=1200 RELEASE=1`` on the release commit passed under the release bars at all four, with every
+recorded figure within the record and every own check passing
+(runs/52).
+
+Figures against 1.2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.125 GHz (1.2)
+     - 1.2 GHz
+   * - Setup at SS, sign-off, lane and top
+     - 0
+     - +12.2 ps and +52.4 ps (+12.2 and +51.7 ps)
+     - +12.3 ps and +25.8 ps
+   * - Hold at FF, sign-off, lane and top
+     - 0
+     - +8.3 ps and +9.3 ps (+8.3 and +7.0 ps)
+     - +9.6 ps and +9.0 ps
+   * - Flat setup at SS, hold at FF
+     - 0
+     - +4.0 ps, +8.5 ps (the same)
+     - +6.5 ps, +9.9 ps
+   * - Power at TT in the workload: lane, chip, the top's own cells
+     - 13.0, 280 and 13.0 mW; at 1.2 GHz 12.87, 268.9 and 12.85 mW
+     - 12.80, 267.2 and 11.82 mW (12.80, 267.9 and 12.43 mW)
+     - 11.74, 259.8 and 12.71 mW
+   * - Lane placed, routed
+     - 58%, band 56% to 60% placed
+     - 58.9%, 60.4% (the same)
+     - 56.3%, 57.8%
+   * - Hold buffers, lane and top
+     - under 10%
+     - 2.08% and 6.13% (2.08% and 7.00%)
+     - 2.03% and 7.46%
+   * - SLVT share, lane and top
+     - at most 32%
+     - 6.9% and 3.4% (6.9% and 2.8%)
+     - 6.3% and 5.1%
+   * - ``clk_core`` insertion, flat at SS
+     - 595 ps
+     - 492.2 ps (530.1 ps)
+     - 521.7 ps
+   * - Skew apart from the offsets, SS and FF
+     - 100 ps
+     - 32.7 and 26.7 ps (36.5 and 32.6 ps)
+     - 53.4 and 40.1 ps
+   * - MACRO_EARLY, worst pin against plan, SS and FF
+     - 20 ps
+     - 7.0 and 5.5 ps (14.8 and 12.0 ps)
+     - 17.7 and 7.6 ps
+   * - Static drop, lane and top
+     - 1.0%, 2.0%
+     - 0.40% and 1.02% (the same)
+     - 0.27% and 1.03%
+   * - Workload rate, read address to path sum
+     - 61.44 Msps, 12 cycles
+     - 61.44 Msps, 10 cycles (the same)
+     - 61.44 Msps, 10 cycles
+   * - Cells, lane synthesized and routed
+     -
+     - 27,497 and 30,553 (the same)
+     - 32,438 and 35,334
+   * - Cells, top synthesized and routed
+     -
+     - 19,391 and 37,484 (19,398 and 37,626)
+     - 19,386 and 38,396
+   * - Spare cells, lane and top
+     - 1% to 2%
+     - 1.40% and 1.40% (1.40% and 1.38%)
+     - 1.46% and 1.39%
+
+The figures under the release bars are in runs/52.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The 1.2 GHz grade's MACRO_EARLY is built 17.7 ps off plan at SS after
+  the trim, with 2.3 ps to its limit of 20 ps, and was 28.9 ps off before
+  it. The memory branch arrives within 9 ps from west to east, while the
+  routed register tree came about 25 ps later in the west carriers than in
+  the east, inside the tree builder's skew bound. A layout change that moves
+  the register tree can take the offset past its limit; the trim stage then
+  has to find it again.
+* The grade's lane, with release 1.2's pins, has 1.9 ps less setup and
+  0.5 ps less hold and draws 0.07 mW more than the lane of runs/45, whose
+  pins followed its own netlist. The top's own cells draw 12.71 mW at
+  1.2 GHz, 0.14 mW under their goal, against 12.00 mW in runs/45.
+* The reserve register across the filter's byte products is specified and
+  not built, and review findings G1 to G3, which are about it, have no run.
+* Two mutant survivors, lane 94 and top 100, are argued, not proved. The
+  seven proofs of runs/48 rest on two rules at the lane's ports that the
+  bench checks in every run and nothing proves of the top, and on the
+  datapath reading the record register only at its first stage, which is
+  read from the RTL. Top 94 is caught only by a scan capture.
+* The bench drives the strobe only at ``clk_core`` edges, so the phase at
+  which a strobe 14.5 ns late is accepted at 1.125 GHz as well (the
+  accepted strobe less than 0.28 ns before its sampling edge) is stated in
+  the interface and not run.
+* Those of 1.2 on the memory views, the RC rules, the port budget
+  procedures and the drop limits still hold. The memories' power, and so
+  the chip's, is an estimate from their abstract models.
 
 Release 1.2
 -----------
@@ -182,12 +355,19 @@ only at a fixed count:
 
 .. code-block:: text
 
-   git clone REPOSITORY zomba-1.2
-   cd zomba-1.2
-   git checkout 5e4fc56713d1f16d70e00c45e7732635a7f175dd
-   mkdir /var/cache/zomba-1.2
-   ln -s /var/cache/zomba-1.2 build
+   git clone REPOSITORY zomba-1.3
+   cd zomba-1.3
+   git checkout ebf2270fbd631680d1dc71630be10a5a9acc8ab0
+   mkdir /var/cache/zomba-1.3
+   ln -s /var/cache/zomba-1.3 build
    make signoff THREADS=4
+
+   git clone REPOSITORY zomba-1.3-1200
+   cd zomba-1.3-1200
+   git checkout ebf2270fbd631680d1dc71630be10a5a9acc8ab0
+   mkdir /var/cache/zomba-1.3-1200
+   ln -s /var/cache/zomba-1.3-1200 build
+   make signoff GRADE=1200 THREADS=4 OUTLINE_REFERENCE_BUILD=/var/cache/zomba-1.3
 
 ``git worktree add FOLDER HASH`` or ``git archive HASH`` gives the same tree
 from an existing clone. The make command of each release is:
@@ -199,6 +379,16 @@ from an existing clone. The make command of each release is:
      - Commit
      - Command
      - Record
+   * - 1.3, 1.125 GHz
+     - ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``
+     - ``make signoff THREADS=4``
+     - runs/51, runs/52
+   * - 1.3, 1.2 GHz
+     - ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``
+     - ``make signoff GRADE=1200 THREADS=4 OUTLINE_REFERENCE_BUILD=FOLDER``,
+       with the 1.125 GHz build of the same commit in FOLDER, so that its
+       LEF views are compared
+     - runs/51, runs/52
    * - 1.2
      - ``5e4fc56713d1f16d70e00c45e7732635a7f175dd``
      - ``make signoff THREADS=4``
@@ -223,7 +413,10 @@ The folder of a release, clone or worktree, must have no locked limits
 beside it. The sign-off command's lock check requires an equal copy of
 every locked file in the project, and the lock follows the current work, so
 it fails on an older release. The commit of 1.2, for one, lacks the limits
-of the 1.2 GHz grade that the lock now holds.
+of the 1.2 GHz grade that the lock now holds. The two grades of 1.3 build
+into folders of their own, since a grade's stamps hold its period, and the
+1.2 GHz run needs the 1.125 GHz build for its outline comparison; the two
+can run side by side.
 
 When the rebuilt 1.1 base of release 1.1.1 differs from the released DEFs,
 its flow stops and asks for a clone of tag ``v1.1``. That tag is commit
