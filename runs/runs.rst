@@ -28,7 +28,7 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``45-grade-build-with-plan.rst``, ``46-grade-plan-review.rst``,
 ``47-top-clock-roots.rst``, ``48-mutant-survivor-proofs.rst``,
 ``49-overrun-window-grades.rst``, ``50-grade-outlines-and-pins.rst``,
-``51-release-1.3-record.rst``. From
+``51-release-1.3-record.rst``, ``52-release-1.3-release.rst``. From
 runs/11 on, every layout step ran at 4 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -1163,6 +1163,26 @@ at 6).
      - b088466, fresh clone, GRADE=1200
      - top
      - record, 1.2 GHz: SIGNOFF PASS, own checks and outlines pass, 259.8 mW
+     - +25.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,062
+   * - 52
+     - ebf2270, clone of runs/51
+     - both
+     - release, 1.125 GHz: SIGNOFF PASS under the release bars, record 17 of 17 and 18 of 18, own checks pass
+     - +52.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,990
+   * - 52
+     - ebf2270, clone of runs/51, GRADE=1200
+     - both
+     - release, 1.2 GHz: SIGNOFF PASS under the release bars, record 17 of 17 and 18 of 18, own checks and outlines pass; hand-off at dd37f4f with the grade's schedule
      - +25.8
      - 0
      - +9.0
