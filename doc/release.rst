@@ -75,9 +75,9 @@ each on fresh clones of commit b088466 into empty build folders, gave
 SIGNOFF PASS on all four configurations with every power goal met, every
 own check passing and both grades' LEF views equal, and wrote
 ``runs/signoff.csv`` (runs/51). ``make signoff RELEASE=1`` and ``make
-signoff GRADE=1200 RELEASE=1`` on the release commit passed under the release bars at all four, with every
-recorded figure within the record and every own check passing
-(runs/52).
+signoff GRADE=1200 RELEASE=1`` on the release commit passed under the
+release bars at all four, with every recorded figure within the record and
+every own check passing (runs/52).
 
 Figures against 1.2
 ~~~~~~~~~~~~~~~~~~~

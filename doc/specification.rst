@@ -1699,9 +1699,9 @@ grade's top has 7.46% of hold buffers and 521.7 ps of insertion, and the
 offset is built 17.7 ps and 7.6 ps off plan at worst after the trim
 (runs/51). Before the trim it was 28.9 ps off at SS, because the routed
 register tree came 25 ps later in the west carriers than in the east while
-the memory branch stayed flat, which the trim corrects pin by pin. The first layout shows no
-multi-register loop and no fixed latency beside a short stage, so no other
-offset is added.
+the memory branch stayed flat, which the trim corrects pin by pin. The
+first layout shows no multi-register loop and no fixed latency beside a
+short stage, so no other offset is added.
 
 Threshold recovery
 ~~~~~~~~~~~~~~~~~~

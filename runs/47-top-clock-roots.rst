@@ -1,5 +1,5 @@
 The top's hold buffers and insertion at 1.2 GHz traced to the clock roots
-========================================================================
+=========================================================================
 
 With the plan's lane (runs/45) the top's hold buffers rose to 9.98% of its
 cell area and its clk_core insertion to 572.8 ps, against 362.0 um2 and

@@ -1,5 +1,5 @@
 Strobes 14.5 ns after the last accepted one, at both grades
-==========================================================
+===========================================================
 
 Finding G7 of the grade's review (section 'Review of the 1.2 GHz grade') is
 about the overrun window, which counts 17 ``clk_core`` cycles at both
