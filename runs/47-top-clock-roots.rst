@@ -184,6 +184,31 @@ The grade's record run (runs/51) builds the roots as placed, with release
      - 17.7, 7.6 ps
      - 7.0, 5.5 ps
 
+Each change was judged at the tree stage, as in the first table, at global
+route and then on the whole sign-off run. At global route, by the stage's
+own timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top at global route
+     - runs/45
+     - Roots placed, trial
+     - 1.2 GHz, runs/51
+     - 1.125 GHz, runs/51
+   * - Hold buffers
+     - 519.7 um2
+     - 362.0 um2
+     - 377.6 um2
+     - 305.7 um2
+   * - Setup at SS, hold at FF
+     - -7.2 ps, +10.0 ps
+     - -10.7 ps, +10.1 ps
+     - -6.1 ps, +10.1 ps
+     - +41.1 ps, +10.1 ps
+
+After detailed routing setup read +25.7, +6.2, +23.2 and +44.0 ps.
+
 The hold buffers are back at release 1.2's share and the insertion under
 release 1.2's. With release 1.2's pins the grade's register tree came out
 about 25 ps later in the west carriers than in the east, which put

@@ -26,6 +26,11 @@ environment than the tool paths:
    PASS outlines: both levels equal those of the 1.125 GHz build
    sign-off passed: zomba_lane, zomba_fe and the own checks
 
+A first start of both runs, a minute earlier, was stopped during the
+lanes' synthesis and both build folders emptied, because its environment
+lacked the platform and kit paths that ``.ci/run`` sets; nothing of it is
+used.
+
 All four configurations are signed off, every power goal is met and every
 own check passes at both grades. ``signoff/pending`` is empty. The runs
 renewed the rows of ``zomba_lane`` and ``zomba_fe`` in ``runs/signoff.csv``
