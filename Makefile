@@ -492,6 +492,12 @@ test-spare-inventory:
 # Every view that chip integration takes, for both levels, in one folder.
 HANDOFF := $(BUILD)/handoff
 
+# The hand-off SDCs are generated at the grade's clk_core period, because integration reads
+# them without the CLK_CORE_PERIOD_PS that the sign-off configurations set.
+# $(1) level, $(2) folder to write, $(3) clk_core period in ps
+handoff_sdcs = python3 scripts/handoff_sdc.py constraints/$(1).func.sdc --period $(3) --out $(2)/$(1).func.sdc && \
+	python3 scripts/handoff_sdc.py constraints/$(1).shift.sdc --period $(3) --out $(2)/$(1).shift.sdc
+
 # $(1) level, $(2) build folder that holds the level
 handoff_level = mkdir -p $(HANDOFF)/$(1) && \
 	cp $(2)/$(1)/final/$(1).odb $(2)/$(1)/final/$(1).gds $(2)/$(1)/final/$(1).v \
@@ -499,7 +505,7 @@ handoff_level = mkdir -p $(HANDOFF)/$(1) && \
 		$(2)/$(1)/views/$(1)_ff.lib $(HANDOFF)/$(1)/ && \
 	cp $(2)/$(1)/final/slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef && \
 	cp $(2)/$(1)/final/fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef && \
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	$(call handoff_sdcs,$(1),$(HANDOFF)/$(1),$(CLK_CORE_PERIOD_PS))
 
 handoff: lane-gds lane-views top-gds top-views spare-cells
 	rm -rf $(HANDOFF)
@@ -507,18 +513,49 @@ handoff: lane-gds lane-views top-gds top-views spare-cells
 	$(call handoff_level,zomba_fe,$(BUILD))
 	cp doc/skew_schedule$(GRADE_SUFFIX).rst $(HANDOFF)/skew_schedule.rst
 	cp $(BUILD)/spare_cells.rst $(HANDOFF)/
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.txt
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --period $(CLK_CORE_PERIOD_PS) --out $(HANDOFF)/manifest.txt
 	@ls $(HANDOFF)/*
 
-# The case is a folder of one-line stand-ins for the files that tests/cases/handoff_bad.txt
-# lists, which lacks the lane's TT Liberty.
+# The cases are folders of one-line stand-ins with hand-off SDCs generated at 833.33 ps. Case good
+# is whole and must pass. Case bad holds only the files in tests/cases/handoff_bad.txt, which
+# lacks the lane's TT Liberty. Case slow_sdc holds the top's func SDC generated at 888.9 ps, and
+# case env_sdc the lane's as it stands in constraints/. Each SDC generated at either period must
+# also call the commands of its source read at that period, and one at 888.9 must not at 833.33.
+# The generator must refuse tests/cases/handoff_sdc_two_overrides.sdc.
+HANDOFF_TEST := $(BUILD)/handoff_test
+handoff_test_folder = while read -r file; do mkdir -p $$(dirname $(1)/$$file); echo "stand-in" > $(1)/$$file; \
+	done < tests/cases/handoff_bad.txt && \
+	$(call handoff_sdcs,zomba_lane,$(1)/zomba_lane,833.33) && $(call handoff_sdcs,zomba_fe,$(1)/zomba_fe,833.33)
+
 .PHONY: test-handoff-manifest
 test-handoff-manifest:
-	@rm -rf $(BUILD)/handoff_test && mkdir -p $(BUILD)/handoff_test/bad
-	@while read -r file; do mkdir -p $$(dirname $(BUILD)/handoff_test/bad/$$file); \
-		echo "stand-in" > $(BUILD)/handoff_test/bad/$$file; done < tests/cases/handoff_bad.txt
-	@$(call expect_failure,python3 scripts/handoff_manifest.py --folder $(BUILD)/handoff_test/bad \
-		--out $(BUILD)/handoff_test/manifest.txt,$(BUILD)/handoff_test/manifest.log,handoff_manifest,^FAIL missing zomba_lane/zomba_lane_tt.lib)
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
+	@$(call handoff_test_folder,$(HANDOFF_TEST)/bad)
+	@$(call expect_failure,python3 scripts/handoff_manifest.py --folder $(HANDOFF_TEST)/bad --period 833.33 \
+		--out $(HANDOFF_TEST)/bad_manifest.txt,$(HANDOFF_TEST)/bad.log,handoff_manifest,^FAIL missing zomba_lane/zomba_lane_tt.lib)
+	@$(call handoff_test_folder,$(HANDOFF_TEST)/good) && echo "stand-in" > $(HANDOFF_TEST)/good/zomba_lane/zomba_lane_tt.lib
+	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_TEST)/good --period 833.33 --out $(HANDOFF_TEST)/good_manifest.txt
+	@grep -A4 "^clk_core period" $(HANDOFF_TEST)/good_manifest.txt
+	@cp -r $(HANDOFF_TEST)/good $(HANDOFF_TEST)/slow_sdc && \
+		python3 scripts/handoff_sdc.py constraints/zomba_fe.func.sdc --period 888.9 --out $(HANDOFF_TEST)/slow_sdc/zomba_fe/zomba_fe.func.sdc
+	@$(call expect_failure,python3 scripts/handoff_manifest.py --folder $(HANDOFF_TEST)/slow_sdc --period 833.33 \
+		--out $(HANDOFF_TEST)/slow_sdc_manifest.txt,$(HANDOFF_TEST)/slow_sdc.log,handoff_manifest,$(strip \
+		)^FAIL zomba_fe/zomba_fe.func.sdc times clk_core at 888.9 ps)
+	@cp -r $(HANDOFF_TEST)/good $(HANDOFF_TEST)/env_sdc && cp constraints/zomba_lane.func.sdc $(HANDOFF_TEST)/env_sdc/zomba_lane/
+	@$(call expect_failure,python3 scripts/handoff_manifest.py --folder $(HANDOFF_TEST)/env_sdc --period 833.33 \
+		--out $(HANDOFF_TEST)/env_sdc_manifest.txt,$(HANDOFF_TEST)/env_sdc.log,handoff_manifest,$(strip \
+		)^FAIL zomba_lane/zomba_lane.func.sdc reads ::env at line 4)
+	@for period in 833.33 888.9; do for sdc in zomba_lane.func zomba_lane.shift zomba_fe.func zomba_fe.shift; do \
+		python3 scripts/handoff_sdc.py constraints/$$sdc.sdc --period $$period --out $(HANDOFF_TEST)/same/$$period/$$sdc.sdc && \
+		python3 scripts/handoff_sdc.py constraints/$$sdc.sdc --period $$period --compare $(HANDOFF_TEST)/same/$$period/$$sdc.sdc \
+		|| exit 1; done; done
+	@$(call expect_failure,python3 scripts/handoff_sdc.py constraints/zomba_fe.func.sdc --period 833.33 \
+		--compare $(HANDOFF_TEST)/same/888.9/zomba_fe.func.sdc,$(HANDOFF_TEST)/same.log,handoff_sdc,$(strip \
+		)^FAIL .* differs from constraints/zomba_fe.func.sdc at 833.33 ps in command 2)
+	@$(call expect_failure,python3 scripts/handoff_sdc.py tests/cases/handoff_sdc_two_overrides.sdc --period 833.33 \
+		--out $(HANDOFF_TEST)/two_overrides.sdc,$(HANDOFF_TEST)/two_overrides.log,handoff_sdc,$(strip \
+		)^FAIL .* has 2 CLK_CORE_PERIOD_PS override blocks)
+	@test ! -e $(HANDOFF_TEST)/two_overrides.sdc || { echo "handoff_sdc: wrote a copy of a case it refused"; exit 1; }
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each, lane first, then the
