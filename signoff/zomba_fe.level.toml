@@ -89,7 +89,7 @@ reason = "host request and acknowledge levels, commit request and done, and the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_host_bridge.request_write", "u_host_bridge.request_addr", "u_host_bridge.request_wdata", "u_host_bridge.response_rdata", "u_ahb_regs.staged_enable", "u_ahb_regs.staged_freq"]
+from = ["u_host_bridge.request_write", "u_host_bridge.request_addr", "u_host_bridge.request_wdata", "u_host_bridge.response_rdata", "u_ahb_regs.staged_enable", "u_ahb_regs.staged_freq", "u_ahb_regs.commit_page"]
 reason = "request, response and staged configuration are held while their handshake or commit is pending and taken behind its synchronizer"
 
 [[allow]]

@@ -27,6 +27,7 @@ module ahb_regs (
   input  logic [45:0]   bridge_resp_rdata,
   // commit and configuration
   output logic          commit_request,
+  output logic          commit_page,     // the page that the commit puts live
   input  logic          commit_done,
   input  logic          active_page,
   output logic [7:0]    staged_enable,
@@ -110,7 +111,7 @@ module ahb_regs (
   assign table_word1      = addr[2];
   assign mapped           = is_id || is_ctrl || is_status || is_core_register || is_enable || is_freq || is_table;
 
-  assign refused = write && ((is_table && table_active) || (busy && (is_enable || is_freq || is_table)));
+  assign refused = write && (is_id || is_status || (is_table && table_active) || (busy && (is_enable || is_freq || is_table)));
 
   assign access_error = !word_access || !mapped || refused || ((is_core_register || is_table) && !core_rst_hclk_n);
 
@@ -268,6 +269,13 @@ module ahb_regs (
       commit_request <= 1'b1;
     end else if (done_sync) begin
       commit_request <= 1'b0;
+    end
+  end
+
+  // The page inactive when COMMIT is written, held with the staged values while the commit is pending.
+  always_ff @(posedge hclk) begin
+    if (local_write && is_ctrl && hwdata[0] && !busy) begin
+      commit_page <= !page_sync;
     end
   end
 

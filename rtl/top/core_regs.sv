@@ -22,6 +22,7 @@ module core_regs (
   input  logic [7:0]    staged_enable,
   input  logic [8*34-1:0] staged_freq,
   input  logic          commit_request,
+  input  logic          commit_page,
   output logic          commit_done,
   // active configuration
   output logic          active_page,
@@ -101,7 +102,7 @@ module core_regs (
       cfg_enable  <= '0;
       cfg_freq    <= '0;
     end else if (commit_apply) begin
-      active_page <= !active_page;
+      active_page <= commit_page;
       cfg_enable  <= staged_enable;
       cfg_freq    <= staged_freq;
     end

@@ -15,6 +15,7 @@ module input_buffer (
   input  logic        pop,
   input  logic        start_ready,      // every carrier holds START_LEVEL samples
   output logic        primed,           // this carrier holds START_LEVEL samples
+  output logic        started,          // pops take samples since the start
   output logic [31:0] sample,
   output logic        underrun
 );
@@ -133,7 +134,6 @@ module input_buffer (
   logic        discard;
   logic        pop_local;
   logic        start_q;
-  logic        started;
 
   assign occupancy = write_sync_binary - read_binary;
   assign filled = write_sync_binary != read_binary;

@@ -122,9 +122,10 @@ module path_engine (
 
   // A host read reaches the macro two cycles after its issue, in the cycle in which
   // the write-back now in sum_valid is written. The macro does not define read data
-  // for an entry written in the same cycle, so such a read waits one cycle.
-  assign writeback_match = sum_valid & (sum_page == host_rf_page) & (sum_path == host_rf_path);
-  assign host_read_issue = host_rf_req & ~host_rf_write & ~host_busy & ~read_busy & ~writeback_match;
+  // for an entry written in the same cycle, so such a read of a delay or phase leaves
+  // the macro alone and returns the written value. Write-backs never write the rate.
+  assign writeback_match = sum_valid & (sum_page == host_rf_page) & (sum_path == host_rf_path) & (host_rf_field != 2'd1);
+  assign host_read_issue = host_rf_req & ~host_rf_write & ~host_busy & ~read_busy;
   assign host_write_issue = host_rf_req & host_rf_write & ~host_busy & ~writeback_due;
 
   // The request is held until the cycle after host_rf_done, so busy stays set through done.
@@ -141,6 +142,7 @@ module path_engine (
   // read_enable is read_record | read_host as one register, so that it can drive the read clock gates.
   logic       read_record;
   logic       read_host;
+  logic       read_bypass;
   logic       read_enable;
   logic [4:0] read_address;
 
@@ -148,11 +150,13 @@ module path_engine (
     if (!rst_core_n) begin
       read_record <= 1'b0;
       read_host <= 1'b0;
+      read_bypass <= 1'b0;
       read_enable <= 1'b0;
     end else begin
       read_record <= read_busy;
       read_host <= host_read_issue;
-      read_enable <= read_busy | host_read_issue;
+      read_bypass <= host_read_issue & writeback_match;
+      read_enable <= read_busy | (host_read_issue & ~writeback_match);
     end
   end
 
@@ -245,21 +249,40 @@ module path_engine (
       host_rf_done <= data_host | host_write_done;
   end
 
+  // A bypassed read takes the write-back's data in the cycle of its write, and keeps it.
+  logic macro_bypass;
+  logic data_bypass;
+  logic host_data_load;
   logic host_data_clk;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      macro_bypass <= 1'b0;
+      data_bypass <= 1'b0;
+    end else begin
+      macro_bypass <= read_bypass;
+      data_bypass <= macro_bypass;
+    end
+  end
+
+  assign host_data_load = read_bypass | (data_host & ~data_bypass);
 
   zomba_clock_gate u_host_data_gate (
     .clk         (clk_core),
-    .enable      (data_host),
+    .enable      (host_data_load),
     .test_enable (scan_en),
     .gated_clk   (host_data_clk)
   );
 
   always_ff @(posedge host_data_clk) begin
-    case (host_rf_field)
-      2'd0:    host_rf_rdata <= delay_data;
-      2'd1:    host_rf_rdata <= rate_data;
-      default: host_rf_rdata <= phase_data;
-    endcase
+    if (read_bypass)
+      host_rf_rdata <= (host_rf_field == 2'd0) ? write_delay_data : write_phase_data;
+    else
+      case (host_rf_field)
+        2'd0:    host_rf_rdata <= delay_data;
+        2'd1:    host_rf_rdata <= rate_data;
+        default: host_rf_rdata <= phase_data;
+      endcase
   end
 
   // DELAY CLAMP
@@ -567,11 +590,15 @@ module path_engine (
     (hist_read && hist_first) |-> $past(hist_write));
 
   read_enable_agrees: assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    read_enable == (read_record | read_host));
+    read_enable == (read_record | (read_host & ~read_bypass)));
 
   // No host read of an entry that is written in the same cycle
   no_read_of_written_entry: assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    !(read_host && (write_delay || write_rate || write_phase) && (read_address == write_address)));
+    !(read_host && read_enable && (write_delay || write_rate || write_phase) && (read_address == write_address)));
+
+  // A bypassed read takes the entry's write-back, which is in the write registers then.
+  bypass_takes_write: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    read_bypass |-> (write_delay && write_phase && !write_rate && (write_address == read_address)));
 
   // A core reset at any edge of the window empties the pipeline, so the check needs the reset
   // high at all eight edges (ADDRESS_DELAY, written out because the simulators take no sequence

@@ -74,6 +74,7 @@ module zomba_fe (
   logic rst_either_n;
   logic rst_core_sync_n;
   logic rst_smp_sync_n;
+  logic smp_rst_core_n;
   logic rst_fifo_core_n;
   logic rst_fifo_smp_n;
   logic core_rst_hclk_n;
@@ -98,6 +99,12 @@ module zomba_fe (
     .clk       (clk_core_tree),
     .rst_in_n  (rst_either_n),
     .rst_out_n (rst_fifo_core_n)
+  );
+
+  zomba_reset_sync u_reset_sample_core (
+    .clk       (clk_core_tree),
+    .rst_in_n  (rst_smp_n),
+    .rst_out_n (smp_rst_core_n)
   );
 
   zomba_reset_sync u_reset_fifo_sample (
@@ -128,6 +135,7 @@ module zomba_fe (
   logic           bridge_resp_valid;
   logic [45:0]    bridge_resp_rdata;
   logic           commit_request;
+  logic           commit_page;
   logic           commit_done;
   logic           active_page;
   logic [7:0]     staged_enable;
@@ -163,6 +171,7 @@ module zomba_fe (
     .bridge_resp_valid (bridge_resp_valid),
     .bridge_resp_rdata (bridge_resp_rdata),
     .commit_request    (commit_request),
+    .commit_page       (commit_page),
     .commit_done       (commit_done),
     .active_page       (active_page),
     .staged_enable     (staged_enable),
@@ -229,6 +238,7 @@ module zomba_fe (
     .staged_enable    (staged_enable),
     .staged_freq      (staged_freq),
     .commit_request   (commit_request),
+    .commit_page      (commit_page),
     .commit_done      (commit_done),
     .active_page      (active_page),
     .cfg_enable       (cfg_enable),
@@ -305,6 +315,7 @@ module zomba_fe (
   logic [3:0]   bank_zero [8];
   logic [127:0] hist_data [8];
   logic [7:0]   carrier_primed;
+  logic [7:0]   carrier_started;
   logic         start_ready;
 
   // Traffic starts at one strobe for every carrier
@@ -323,6 +334,7 @@ module zomba_fe (
       .pop             (period_start),
       .start_ready     (start_ready),
       .primed          (carrier_primed[k]),
+      .started         (carrier_started[k]),
       .sample          (sample[k]),
       .underrun        (carrier_underrun[k])
     );
@@ -346,6 +358,24 @@ module zomba_fe (
       assign hist_data[k][32*b +: 32] = bank_data[k][32*b +: 32] & {32{~bank_zero[k][b]}};
     end
   end
+
+  // OUTPUT START
+  // After a sample reset every lane drops its outputs until the start, which pops input sample 0
+  // of every carrier. The lanes see it as their enables, so that one register decides the first
+  // written period for all of them. The enables open two cycles after the start's pop, four
+  // before its first record.
+  logic       outputs_held;
+  logic [7:0] lane_enable;
+
+  always_ff @(posedge clk_core_tree) begin
+    if (!smp_rst_core_n) begin
+      outputs_held <= 1'b1;
+    end else if (&carrier_started) begin
+      outputs_held <= 1'b0;
+    end
+  end
+
+  assign lane_enable = cfg_enable & {8{!outputs_held}};
 
   // LANE RESET SYNCHRONIZERS
   // Each lane has its own core-side synchronizers, placed beside it, so that the reset wire
@@ -385,7 +415,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[0]),
-    .cfg_enable      (cfg_enable[0]),
+    .cfg_enable      (lane_enable[0]),
     .cfg_freq        (cfg_freq[33:0]),
     .stat_overflow   (lane_overflow[0]),
     .stat_clamp      (lane_saturate[0]),
@@ -414,7 +444,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[1]),
-    .cfg_enable      (cfg_enable[1]),
+    .cfg_enable      (lane_enable[1]),
     .cfg_freq        (cfg_freq[67:34]),
     .stat_overflow   (lane_overflow[1]),
     .stat_clamp      (lane_saturate[1]),
@@ -443,7 +473,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[2]),
-    .cfg_enable      (cfg_enable[2]),
+    .cfg_enable      (lane_enable[2]),
     .cfg_freq        (cfg_freq[101:68]),
     .stat_overflow   (lane_overflow[2]),
     .stat_clamp      (lane_saturate[2]),
@@ -472,7 +502,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[3]),
-    .cfg_enable      (cfg_enable[3]),
+    .cfg_enable      (lane_enable[3]),
     .cfg_freq        (cfg_freq[135:102]),
     .stat_overflow   (lane_overflow[3]),
     .stat_clamp      (lane_saturate[3]),
@@ -501,7 +531,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[4]),
-    .cfg_enable      (cfg_enable[4]),
+    .cfg_enable      (lane_enable[4]),
     .cfg_freq        (cfg_freq[169:136]),
     .stat_overflow   (lane_overflow[4]),
     .stat_clamp      (lane_saturate[4]),
@@ -530,7 +560,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[5]),
-    .cfg_enable      (cfg_enable[5]),
+    .cfg_enable      (lane_enable[5]),
     .cfg_freq        (cfg_freq[203:170]),
     .stat_overflow   (lane_overflow[5]),
     .stat_clamp      (lane_saturate[5]),
@@ -559,7 +589,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[6]),
-    .cfg_enable      (cfg_enable[6]),
+    .cfg_enable      (lane_enable[6]),
     .cfg_freq        (cfg_freq[237:204]),
     .stat_overflow   (lane_overflow[6]),
     .stat_clamp      (lane_saturate[6]),
@@ -588,7 +618,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[7]),
-    .cfg_enable      (cfg_enable[7]),
+    .cfg_enable      (lane_enable[7]),
     .cfg_freq        (cfg_freq[271:238]),
     .stat_overflow   (lane_overflow[7]),
     .stat_clamp      (lane_saturate[7]),
