@@ -56,7 +56,9 @@ top level by level.
      - The extraction at the slow and fast corners
    * - SDC
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - Modes func and shift as the sign-off command reads them
+     - Modes func and shift as the sign-off command reads them, generated
+       from ``constraints/`` at the grade's clk_core period, which each file
+       sets by itself
    * - Skew schedule
      - one for the block
      - The built MACRO_EARLY offsets at SS and FF
@@ -671,8 +673,13 @@ The block expects the following of the fabric.
   slave multiplexer on ``hready``.
 * Single 32-bit word transfers. The block has no ``hburst``, ``hprot`` or
   ``hmastlock`` ports, and treats a SEQ transfer as a single one.
-* Up to 16 wait states on an access to a core resource, and the two-cycle
-  ERROR response. The block does not wait on a domain that is held in reset,
-  so the fabric needs no time-out for it.
+* Wait states and the two-cycle ERROR response. Every access to ID, CTRL,
+  STATUS, ENABLE and FREQ, every read of a path word 1 and write of a path
+  word 0, and every access refused for its address, size or the commit rule
+  takes exactly one wait state. An access to a core resource takes up to 16.
+  The first core access after an ``hresetn`` that abandoned a core access
+  waits for that access to finish too, at most 32 ``hclk`` cycles in all.
+  The block does not wait on a domain that is held in reset, so the fabric
+  needs no time-out for it.
 * Host software that follows the commit procedure of the interface document,
   and rewrites the staged values after each ``hresetn``.

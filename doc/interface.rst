@@ -127,7 +127,10 @@ Each stream follows the valid/ready rule. A sample moves at a rising edge of
 * ``iq_in_ready[k]`` is high while carrier k's 8-entry input FIFO has room
   and neither ``rst_core_n`` nor ``rst_smp_n`` holds the stream (see Resets).
   It does not depend on ``iq_in_valid[k]``. Ready and valid are registers
-  and change only at ``smp_clk`` edges.
+  and change only at ``smp_clk`` edges. After a pop that makes room in a
+  full FIFO, ready rises again at the third ``smp_clk`` edge after offset 4
+  of that period (4 ``clk_core`` cycles after the edge that captures the
+  strobe), or the fourth if a synchronizer flop resolves late.
 * ``iq_out_valid[k]`` is high while carrier k's output holds a sample. The
   output has an 8-entry FIFO and the stream's output register, so a stalled
   stream holds 9 samples before the next one is dropped. Once raised, valid and data stay unchanged until the sample is
@@ -168,12 +171,13 @@ Timebase strobe
 ---------------
 
 A strobe is a rising edge of ``timebase_strobe``, sampled on ``clk_core``. A
-level that stays high counts once. A strobe that comes 17 or more cycles
-after the last accepted one is accepted and starts a period. One that comes
-earlier is ignored and counted in OVERRUN, and it neither pops samples nor
-applies a commit. The first strobe after the core domain leaves reset is
-always accepted. The 17 cycles are 15.11 ns at 1.125 GHz and 14.17 ns in the
-1.2 GHz grade (ID 0x5A4F_13nn), so a strobe 14.5 ns after the last accepted
+level that stays high counts once, and a strobe that is already high when
+the core domain leaves reset is no rising edge. A strobe that comes 17 or
+more cycles after the last accepted one is accepted and starts a period. One
+that comes earlier is ignored and counted in OVERRUN, and it neither pops
+samples nor applies a commit. The first strobe after the core domain leaves
+reset is always accepted. The 17 cycles are 15.11 ns at 1.125 GHz and
+14.17 ns in the 1.2 GHz grade, so a strobe 14.5 ns after the last accepted
 one is accepted by the 1.2 GHz grade and counted in OVERRUN at 1.125 GHz.
 The strobe's time is seen to the cycle: at 1.125 GHz the later strobe is
 accepted too if the accepted one rose less than 0.28 ns before the edge
@@ -191,16 +195,22 @@ or ``hmastlock`` ports.
 
 * Every access is a 32-bit word, ``hsize`` = 2 with ``haddr[1:0]`` = 0.
   Any other size or alignment gets ERROR.
-* Registers in the ``hclk`` domain answer without wait states. A read right
-  after a write to the same register returns the written value and may take
-  one wait state.
+* Every access to ID, CTRL, STATUS, ENABLE and FREQ, every read of a path
+  word 1 and write of a path word 0, and every access refused for its
+  address, size or the commit rule takes exactly one wait state, because
+  the slave decodes in a cycle of its own. OKAY or the two-cycle ERROR
+  follows. A read right after a write to the same register takes the same
+  one wait state and returns the written value.
 * Core resources (marked core in the register map) hold ``hreadyout`` low
   while the request crosses to ``clk_core``, waits for its slot and returns.
-  The wait is at most 16 ``hclk`` cycles. Writes are not posted: OKAY comes
+  The wait is at most 16 ``hclk`` cycles. The first core access after an
+  ``hresetn`` that abandoned a core access waits for that access to finish
+  too, at most 32 ``hclk`` cycles in all. Writes are not posted: OKAY comes
   only after the core has done the write, so a later access sees it.
 * An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high,
-  then ``hreadyout`` and ``hresp`` both high. ``hrdata`` is zero and a
-  refused write changes nothing. ERROR may follow wait states (see Resets).
+  then ``hreadyout`` and ``hresp`` both high. A refused write changes
+  nothing, and ``hrdata`` is not defined in an ERROR response. A core access
+  caught by a core reset can wait longer before its ERROR (see Resets).
 * While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is low, and no
   transfer is taken. A transfer whose address phase is at the first rising
   edge with ``hresetn`` high is taken normally.
@@ -237,7 +247,7 @@ names the reset that sets the field.
      -
      - 15:8
      - R
-     - 0x12
+     - 0x13
      -
      - base-layer release, in binary-coded decimal
    * -
@@ -406,7 +416,7 @@ which SATURATE rule holds:
      - 0
      - written samples only
    * - 0x5A4F_1300
-     - base of 1.3, the 1.2 GHz grade
+     - base of 1.3, both grades
      - 1.3
      - 0
      - written samples only
@@ -444,7 +454,7 @@ changes no field. A read of word 0 reads all 46 bits of the field from the
 register file in one cycle into a capture register and returns bits 31:0. A
 read of word 1 returns bits 45:32 of the last capture, whatever its field,
 without waiting for the core. Bits 31:14 of word 1 read as zero and ignore
-writes.
+writes. ``hresetn`` clears the held word 0 and the capture register to zero.
 
 The inactive page is the one not in use at the time of the access, so the
 host needs no page number. When a page goes live it still holds the values
@@ -466,8 +476,9 @@ After ``hresetn`` the staged values are zero, so the host writes all of them
 before the next commit.
 
 The request crosses to ``clk_core`` and waits for the next accepted strobe.
-At that strobe the page flips, and the staged ENABLE and FREQ values become
-the active configuration for that period and every later one. The record
+At that strobe the page that was inactive when COMMIT was written becomes
+the active page, and the staged ENABLE and FREQ values become the active
+configuration for that period and every later one. The record
 reads of that period come from the new page. PENDING clears after the last
 write-back of the previous period has been written to its own page, so a
 host write to the page that has just become inactive can never be
@@ -476,8 +487,17 @@ the inactive page get ERROR, and reads are served normally. The commit waits
 as long as no strobe is accepted. A write of 1 to COMMIT while the core
 domain is in reset gets ERROR.
 
+An accepted strobe captured after the ``hclk`` edge that ends the COMMIT
+write applies the commit, one captured before the write's address phase
+never does, and one between the two may. PENDING reads 0 within 16 ``hclk``
+cycles of the accepted strobe that applies the commit.
+
 A commit that is pending when ``rst_core_n`` is asserted stays pending and
-applies at the first accepted strobe after the core domain leaves reset.
+applies at the first accepted strobe after the core domain leaves reset. It
+puts live the page that was inactive when COMMIT was written, although the
+reset has made page 0 active. A commit applied just before the reset, while
+PENDING still reads 1, applies again after the release, with the same page
+and values.
 
 Carrier enable
 ~~~~~~~~~~~~~~
@@ -567,11 +587,12 @@ Where requests meet
      - The record read wins. The host read waits, at most one period.
    * - host read and write-back of the same active-page field
      - register-file entry
-     - A host read is never issued to the entry that is written back in the
-       same cycle. It waits one cycle and returns the advanced value. Else
-       it returns the value before or after that period's advance, all 46
-       bits from one side. Two fields of one path read separately may come
-       from different periods.
+     - A host read of a delay or phase that would read the register file in
+       the cycle in which the write-back writes that entry does not wait:
+       it returns the value written, the advanced one. Any other read
+       returns the value before or after that period's advance. Either way
+       all 46 bits come from one side. Rates are never written back. Two
+       fields of one path read separately may come from different periods.
    * - commit and a period in flight
      - page bit
      - The commit takes effect at the next accepted strobe. Write-backs in
@@ -585,7 +606,8 @@ Where requests meet
      - Completes if the core has applied it, else cancelled (see Resets).
    * - ``rst_core_n`` and a pending commit
      - commit request
-     - Stays pending and applies after the release.
+     - Stays pending and applies after the release. It puts live the page
+       that was inactive when COMMIT was written.
    * - any reset and a stream or bus transfer in flight
      - FIFOs, slave
      - As in Resets.
@@ -644,7 +666,9 @@ for debugging.
      - 1, 1
      - in
      - own clock
-     - output FIFO reset, low while either domain is in reset
+     - output FIFO reset. Each is low from the assertion of either raw
+       reset until two edges of the FIFO side's clock after both are
+       released.
    * - ``rec_valid``, ``rec_first``, ``rec_last``, ``rec_path``
      - 1, 1, 1, 4
      - in
@@ -699,12 +723,15 @@ from a lane register.
 
 * Records of a period arrive on 16 consecutive cycles with ``rec_valid``
   high, paths 0 to 15 in order, ``rec_first`` with path 0 and ``rec_last``
-  with path 15. Two periods are at least one idle cycle apart.
+  with path 15. Two periods are at least one idle cycle apart. While
+  ``rec_valid`` is low, ``rec_first`` and ``rec_last`` are low, and the
+  other record fields are free.
 * ``hist_data`` for a path is valid exactly 10 cycles after that path's
-  record.
+  record, and free in every other cycle.
 * ``cfg_enable`` and ``cfg_freq`` change only at an accepted strobe, before
-  the period's first record. The lane processes a period when
-  ``cfg_enable`` is 1 as its ``rec_first`` record arrives.
+  the period's first record. After a sample reset ``cfg_enable`` is held low
+  until the start. The lane processes a period when ``cfg_enable`` is 1 as
+  its ``rec_first`` record arrives.
 * ``stat_overflow`` pulses for one cycle for each output sample dropped on
   a full FIFO, and ``stat_clamp`` for each saturated output sample written
   into the FIFO. Both pulse 20 cycles after the period's ``rec_last``

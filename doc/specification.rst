@@ -339,9 +339,10 @@ the bank outputs, and every lane output comes from a lane register.
    * - ``rst_fifo_core_n``, ``rst_fifo_smp_n``
      - in
      - own clock
-     - output FIFO reset, low while either domain is in reset, in the
-       FIFO side's clock. The lane stops the stream first and holds the
-       FIFO's core side until its sample side has been reset.
+     - output FIFO reset, in the FIFO side's clock. Each is low from the
+       assertion of either raw reset until two edges of the FIFO side's
+       clock after both are released. The lane stops the stream first and
+       holds the FIFO's core side until its sample side has been reset.
    * - ``rec_valid``, ``rec_first``, ``rec_last``, ``rec_path[3:0]``
      - in
      - clk_core
@@ -360,7 +361,8 @@ the bank outputs, and every lane output comes from a lane register.
      - clk_core
      - active carrier enable and frequency offset. They change at offset 3
        of an accepted strobe, while the last records of the previous period
-       may still arrive. The lane takes the enable and the offset only with
+       may still arrive. After a sample reset ``cfg_enable`` is held low
+       until offset 5 of the start (see Resets). The lane takes the enable and the offset only with
        an accepted first record, keeps the gate open on its period flag
        until the period's last record, and drains from the last record
        taken
@@ -448,10 +450,11 @@ sample pulsed both flags.
 The words cross to ``smp_clk`` unsynchronized, behind the Gray write pointer.
 The sample side reads a word only after the moved pointer has passed its two
 synchronizer flops, so at least two ``smp_clk`` periods (8.1 ns) after the
-pointer moved. The word lands one ``clk_core`` period (0.89 ns, or 0.83 ns
-in the 1.2 GHz grade) after the
-pointer, and the crossing bound holds it to one more, so it is stable long
-before the read. The assertion ``no_read_of_loading_word`` fails any read of
+pointer moved. With nothing ahead of it, valid rises at the third
+``smp_clk`` edge after the pointer moved, or the fourth if a synchronizer
+flop resolves late. The word lands one ``clk_core`` period (0.89 ns, or
+0.83 ns in the 1.2 GHz grade) after the pointer, and the crossing bound
+holds it to one more, so it is stable long before the read. The assertion ``no_read_of_loading_word`` fails any read of
 a word whose enable is set. A word is written again only after the read
 pointer has passed it and crossed back to ``clk_core``.
 
@@ -588,8 +591,9 @@ bits of the field and returns bits 31:0; a read of word 1 returns bits 45:32
 of the last capture. Core resources add wait states (``hreadyout`` low) while
 the request crosses to ``clk_core``, takes a free register-file cycle and
 returns; the wait is at most one sample period plus the crossings. A host
-read is never issued to the register-file entry that a write-back writes in
-the same cycle. It waits one cycle and then returns the advanced value.
+read of a delay or phase that meets the write-back of its entry, in the
+cycle of the register file's write, takes the written value, all 46 bits,
+and does not wait.
 
 The ID register names the device (0x5A4F in bits 31:16), the base-layer
 release (bits 15:8, in binary-coded decimal) and the metal revision (bits
@@ -623,10 +627,10 @@ FIFO'). Each release reads:
    * - metal-only change n on the 1.2 base
      - 0x5A4F_12nn
      - the change sets the revision to n (1 to 255)
-   * - base of 1.3, the 1.2 GHz grade
+   * - base of 1.3, both grades
      - 0x5A4F_1300
      - base layers of 1.3, metal revision 0, so that a metal change on
-       the grade never reads like one on release 1.2
+       1.3 never reads like one on release 1.2
    * - metal-only change n on the 1.3 base
      - 0x5A4F_13nn
      - the change sets the revision to n (1 to 255)
@@ -634,12 +638,17 @@ FIFO'). Each release reads:
 Commit
 ~~~~~~
 
-A write of 1 to COMMIT while no commit is pending sets it pending. At the
-next accepted strobe the active page flips and the staged ENABLE and FREQ
-values become the active configuration for that period and every later one,
-then the pending bit clears. The record reads of that period come from the
-new page. Write-backs of the previous period that are still in flight go to
-the page they came from.
+A write of 1 to COMMIT while no commit is pending sets it pending, and the
+slave takes the page that is inactive then, from its copy of STATUS.PAGE,
+as the commit's page. It holds that page with the staged values while the
+commit is pending. At the next accepted strobe the commit's page becomes
+active and the staged ENABLE and FREQ values become the active
+configuration for that period and every later one, then the pending bit
+clears. A commit still pending across ``rst_core_n`` applies at the first
+accepted strobe after the release in the same way, so it puts live the page
+that the host wrote although the reset has made page 0 active. The record
+reads of that period come from the new page. Write-backs of the previous
+period that are still in flight go to the page they came from.
 
 Resets
 ------
@@ -663,9 +672,11 @@ Functional registers use synchronous resets.
        ERROR.
    * - ``rst_smp_n``
      - Empties every input and output FIFO on both sides, as in the stream
-       rule below; the core domain keeps running. While a FIFO is held, and
-       until the next start, pops write zero without an underrun flag, and
-       lanes drop their outputs without an overflow flag.
+       rule below; the core domain keeps running. Until the next start, pops
+       write zero without an underrun flag, and lanes drop their outputs
+       without an overflow flag. One register in ``clk_core``, set by the
+       sample reset and cleared by the start, holds every lane's enable low,
+       so the start's period is every carrier's first output.
    * - ``hresetn``
      - Resets the AHB slave, the staging registers and the commit request.
        A commit that the core domain has already taken completes; otherwise
@@ -689,6 +700,14 @@ that the stream stops first and the FIFO is emptied after it:
 
 No port therefore takes or gives a sample while the FIFO behind it is in
 reset, and a reset pulse of any length empties both sides of every FIFO.
+
+Each lane still brings its output FIFO's run flag into ``clk_core`` through
+a synchronizer of its own, and writes no sum before that flag is up. After a
+sample reset the flag is up within 4 ``smp_clk`` edges and 3 ``clk_core``
+cycles of the synchronized release, as early as the input FIFOs' pointers
+can show their first two samples. The start's path sum comes at least 42
+cycles after the start's strobe, so every lane is writing by then, whichever
+edge its synchronizer resolves at.
 
 Clocks and test
 ---------------
