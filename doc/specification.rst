@@ -361,8 +361,8 @@ the bank outputs, and every lane output comes from a lane register.
      - clk_core
      - active carrier enable and frequency offset. They change at offset 3
        of an accepted strobe, while the last records of the previous period
-       may still arrive. After a sample reset ``cfg_enable`` is held low
-       until offset 5 of the start (see Resets). The lane takes the enable and the offset only with
+       may still arrive. After a sample reset ``cfg_enable`` is held low from
+       the next accepted strobe until offset 6 of the start (see Resets). The lane takes the enable and the offset only with
        an accepted first record, keeps the gate open on its period flag
        until the period's last record, and drains from the last record
        taken
@@ -593,7 +593,9 @@ the request crosses to ``clk_core``, takes a free register-file cycle and
 returns; the wait is at most one sample period plus the crossings. A host
 read of a delay or phase that meets the write-back of its entry, in the
 cycle of the register file's write, takes the written value, all 46 bits,
-and does not wait.
+and does not wait. The three files share one read enable, so a rate read
+may read the delay and phase files at an entry that they write in that
+cycle; it leaves their undefined data unused.
 
 The ID register names the device (0x5A4F in bits 31:16), the base-layer
 release (bits 15:8, in binary-coded decimal) and the metal revision (bits
@@ -675,8 +677,10 @@ Functional registers use synchronous resets.
        rule below; the core domain keeps running. Until the next start, pops
        write zero without an underrun flag, and lanes drop their outputs
        without an overflow flag. One register in ``clk_core``, set by the
-       sample reset and cleared by the start, holds every lane's enable low,
-       so the start's period is every carrier's first output.
+       sample reset and cleared by the start, holds every lane's enable low
+       from the next accepted strobe on, so the start's period is every
+       carrier's first output. A period already under way when the reset
+       comes is dropped by the lanes' FIFO resets.
    * - ``hresetn``
      - Resets the AHB slave, the staging registers and the commit request.
        A commit that the core domain has already taken completes; otherwise

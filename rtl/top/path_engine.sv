@@ -592,9 +592,15 @@ module path_engine (
   read_enable_agrees: assert property (@(posedge clk_core) disable iff (!rst_core_n)
     read_enable == (read_record | (read_host & ~read_bypass)));
 
-  // No host read of an entry that is written in the same cycle
+  // No host read of a field whose entry is written in the same cycle. A rate read may meet the
+  // write-back in the delay and phase files, whose read data it leaves unused.
+  logic read_field_written;
+
+  assign read_field_written = (host_rf_field == 2'd0) ? write_delay :
+                              (host_rf_field == 2'd1) ? write_rate : write_phase;
+
   no_read_of_written_entry: assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    !(read_host && read_enable && (write_delay || write_rate || write_phase) && (read_address == write_address)));
+    !(read_host && read_enable && read_field_written && (read_address == write_address)));
 
   // A bypassed read takes the entry's write-back, which is in the write registers then.
   bypass_takes_write: assert property (@(posedge clk_core) disable iff (!rst_core_n)

@@ -361,10 +361,12 @@ module zomba_fe (
 
   // OUTPUT START
   // After a sample reset every lane drops its outputs until the start, which pops input sample 0
-  // of every carrier. The lanes see it as their enables, so that one register decides the first
-  // written period for all of them. The enables open two cycles after the start's pop, four
-  // before its first record.
+  // of every carrier. The lanes see the hold as their enables, so that one register decides the
+  // first written period for all of them. The hold reaches the lanes only at a pop, so that no
+  // enable moves within a period, and leaves them three cycles after the start's pop, two cycles
+  // ahead of its first record.
   logic       outputs_held;
+  logic       lanes_held;
   logic [7:0] lane_enable;
 
   always_ff @(posedge clk_core_tree) begin
@@ -375,7 +377,15 @@ module zomba_fe (
     end
   end
 
-  assign lane_enable = cfg_enable & {8{!outputs_held}};
+  always_ff @(posedge clk_core_tree) begin
+    if (!outputs_held) begin
+      lanes_held <= 1'b0;
+    end else if (period_start) begin
+      lanes_held <= 1'b1;
+    end
+  end
+
+  assign lane_enable = cfg_enable & {8{!lanes_held}};
 
   // LANE RESET SYNCHRONIZERS
   // Each lane has its own core-side synchronizers, placed beside it, so that the reset wire
