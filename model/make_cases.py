@@ -36,6 +36,11 @@ OP_RESET_EDGE = 0x18
 OP_SWEEP_READ = 0x19
 OP_SMP_EDGE = 0x1A
 OP_SATURATE_CHECK = 0x1B
+OP_STROBE_MIX = 0x1C
+OP_FIELD_READ = 0x1D
+OP_WAIT_LIMIT = 0x1E
+OP_ORDER_START = 0x30
+OP_ORDER_CHECK = 0x31
 
 AHB_WRITE = 1
 AHB_NOWAIT = 2
@@ -138,6 +143,7 @@ class Scenario:
         self.commit_waiting = False
         self.held = {}
         self.dropped_saturated = [0] * CARRIERS
+        self.outputs_held = False
         self.op(OP_FEED_SHIFT, a=0xFF, b=shift, c=0)
 
     def op(self, code, a=0, b=0, c=0, d=0, e=0):
@@ -146,6 +152,9 @@ class Scenario:
     # STROBES
 
     def period(self):
+        if self.outputs_held:
+            self.held_period()
+            return
         samples = []
         underrun = 0
         dropped = 0
@@ -181,6 +190,12 @@ class Scenario:
             else:
                 values[k] = value
         self.lines.append([present, unknown, (self.optional | dropped) & present, values])
+
+    def held_period(self):
+        """A period from a sample reset to the start, in which the pops write zero and no lane writes an output."""
+        samples = [None if (self.unknown_samples >> k) & 1 else 0 for k in range(CARRIERS)]
+        self.model.strobe(samples, outputs_held=True)
+        self.lines.append([0, 0, 0, [0] * CARRIERS])
 
     def strobes(self, count, interval=0, background=False, accepted=None):
         """Strobes at the sample rate, or interval clk_core cycles apart.
@@ -409,6 +424,30 @@ class Scenario:
     def smp_edge(self):
         """Wait for an smp_clk edge, so that the next operations keep their phase to smp_clk."""
         self.op(OP_SMP_EDGE)
+
+    def mixed_strobes(self, count, widest):
+        """Background strobes, about half of them 17 cycles apart and the others 18 to widest."""
+        assert widest > SHORTEST_INTERVAL
+        first = len(self.lines)
+        for _ in range(count):
+            self.period()
+        self.op(OP_STROBE_MIX, b=widest, c=count, d=first)
+
+    def field_read(self, path, field, count, first_line, start, step):
+        """Reads of a live field across its write-back, which the bench matches to start plus step per period."""
+        self.op(OP_FIELD_READ, a=path | field << 4, b=count, c=first_line, d=start, e=step % (1 << 46))
+
+    def wait_limit(self, cycles):
+        """Fail every later AHB transfer that waits more than cycles hclk cycles, none for 0."""
+        self.op(OP_WAIT_LIMIT, c=cycles)
+
+    def order_start(self):
+        """Record every carrier's outputs in the order they leave, from now on."""
+        self.op(OP_ORDER_START)
+
+    def order_check(self, mask, least):
+        """The carriers in mask gave carrier 0's outputs since order_start, in its order, and at least least."""
+        self.op(OP_ORDER_CHECK, a=mask, c=least)
 
     # FILES
 
@@ -1336,10 +1375,13 @@ def run_align(taps):
             scenario.commit()
             scenario.commit_waiting = False
         else:
+            # The staggered strobe comes before the start, so no lane writes its period.
             scenario.idle(40)
+            scenario.outputs_held = True
         scenario.unknown_outputs = 0xFF
         first = len(scenario.lines)
         scenario.stagger(0xFF, 1500, center_ps)
+        scenario.outputs_held = False
         scenario.poll(STATUS, 0x0, 0x1)
         scenario.strobes(30)
         scenario.drain()
@@ -1660,9 +1702,340 @@ def run_overrun_window_1200(taps):
     return run_overrun_window(taps, "overrun_window_1200", GRADE_PERIODS_PS[1])
 
 
+# Reads of the live page's path HOST_WAIT_PATH across its write-back, each under the core wait of
+# 16 hclk cycles. A strobe every 17 cycles leaves one free read cycle a period, in which the
+# write-back of that path is written. The mixed strobes come 17 to MIXED_WIDEST cycles apart.
+HOST_WAIT_PATH = 10
+CORE_WAIT = 16
+MIXED_WIDEST = 22
+HOST_WAIT_STROBES = 130
+HOST_WAIT_RATE = 0x1AAAAAAB
+HOST_WAIT_PHASE_STEP = -0x15555
+
+
+def run_host_wait(taps):
+    generator = random.Random(27)
+    scenario = Scenario("host_wait", taps)
+    paths = short_paths(generator, longest=20.0)
+    # A delay that changes many bits at every advance and carries into word 1, and a phase that wraps.
+    path = Path(delay_word(300.0) - (1 << 32) * 2 + 5, HOST_WAIT_RATE, 9000, generator.randrange(1 << 28),
+                HOST_WAIT_PHASE_STEP)
+    paths[HOST_WAIT_PATH] = path
+    steps = (HOST_WAIT_RATE, 0, HOST_WAIT_PHASE_STEP << 18)
+    start(scenario, paths, 0xFF, carrier_offsets(generator))
+    scenario.wait_limit(CORE_WAIT)
+    first_line = len(scenario.lines)
+    scenario.strobes(4)
+
+    # one read a period at every offset, strobes at the shortest interval and then mixed
+    for mixed in (False, True):
+        for field in range(3):
+            if mixed:
+                scenario.mixed_strobes(HOST_WAIT_STROBES, MIXED_WIDEST)
+            else:
+                scenario.strobes(HOST_WAIT_STROBES, interval=SHORTEST_INTERVAL, background=True)
+            scenario.field_read(HOST_WAIT_PATH, field, MIXED_WIDEST if mixed else SHORTEST_INTERVAL, first_line,
+                                path.fields[field], steps[field])
+            scenario.join(in_traffic=True)
+
+    # back-to-back reads of the path's six words
+    scenario.mixed_strobes(HOST_WAIT_STROBES, MIXED_WIDEST)
+    rate_field = path.fields[1]
+    for _ in range(6):
+        for field in range(3):
+            address = path_address(0x400, HOST_WAIT_PATH, field, 0)
+            if field == 1:
+                scenario.read(address, rate_field & 0xFFFFFFFF, nowait=True)
+                scenario.read(address + 4, rate_field >> 32, nowait=True)
+            else:
+                scenario.read(address, nowait=True)
+                scenario.read(address + 4, nowait=True)
+    scenario.read(ID, ID_VALUE)
+    scenario.join(in_traffic=True)
+    scenario.drain()
+    periods = len(scenario.lines) - first_line
+    for field in range(3):
+        value = scenario.model.read_path(scenario.model.active_page, HOST_WAIT_PATH, field)
+        assert value == (path.fields[field] + periods * steps[field]) % (1 << 46)
+    scenario.check_flags(underrun=0, overflow=0, overrun=0)
+    scenario.finish()
+    return scenario
+
+
+# Core reset pulses with a commit pending. The bench drives a strobe at an edge, and the core applies a
+# commit three edges after the one that captures it (cycle 3, counted as for RESET_AT_WRITE). A reset
+# after an idle of COMMIT_RESET_EDGE cycles falls 1.6 ns after that edge at either grade, before the
+# commit's acknowledge has crossed two hclk edges, so the request is still up when the core leaves reset.
+COMMIT_RESET_EDGE = 5
+CORE_PULSE_PS = 60000
+
+
+def core_pulse(scenario, base, pending):
+    """rst_core_n low for CORE_PULSE_PS with the feeds set to base, until STATUS.CORE_RESET reads 0."""
+    scenario.op(OP_RESET, a=RESET_CORE, b=1)
+    scenario.model.core_reset()
+    scenario.idle(0, 24000)
+    scenario.feed_set(0xFF, base)
+    scenario.idle(0, CORE_PULSE_PS - 42000)
+    scenario.op(OP_RESET, a=RESET_CORE, b=0)
+    scenario.poll(STATUS, 0x0, 0x4)
+    scenario.read(STATUS, 0x1 if pending else 0x0, 0xF)
+    scenario.out_sync()
+    scenario.idle(START_FILL)
+
+
+def commit_offsets():
+    return [carrier_offset(hz) for hz in (-3.1e9, 1.9e9, 0.0, -650e6, 4.4e9, -5.2e9, 2.05e9, 310e6)]
+
+
+def run_commit_reset(taps):
+    generator = random.Random(28)
+    scenario = Scenario("commit_reset", taps)
+    start(scenario, short_paths(generator, longest=16.0), 0xFF, carrier_offsets(generator))
+    scenario.wait_limit(CORE_WAIT)
+    scenario.strobes(30)
+    scenario.drain()
+    scenario.read(STATUS, 0x2, 0xF)
+
+    # page 0 written and committed, then a core reset with no strobe
+    assert scenario.model.active_page == 1
+    scenario.write_page(short_paths(generator, longest=14.0))
+    scenario.set_enable(0x7B)
+    for k, word in enumerate(commit_offsets()):
+        scenario.set_freq(k, word)
+    scenario.write(CTRL, 1)
+    scenario.read(STATUS, 0x3, 0xF)
+    scenario.model.request_commit()
+    scenario.idle(120)
+    core_pulse(scenario, 3000, pending=True)
+
+    # page 0 live from the first strobe, with the new enables and offsets
+    scenario.strobes(2, interval=20)
+    scenario.poll(STATUS, 0x0, 0x1)
+    scenario.read(STATUS, 0x0, 0xF)
+    assert scenario.model.active_page == 0
+    for p in (0, 7, 10, 15):
+        scenario.read_path(0x400, p, 1)
+    scenario.strobes(38, interval=20)
+    scenario.drain()
+    for p in (0, 7, 10, 15):
+        for field in range(3):
+            scenario.read_path(0x400, p, field)
+    scenario.check_flags(underrun=0, overflow=0, overrun=0)
+    scenario.finish()
+    return scenario
+
+
+def run_commit_reapply(taps):
+    generator = random.Random(29)
+    scenario = Scenario("commit_reapply", taps)
+    start(scenario, short_paths(generator, longest=16.0), 0xFF, carrier_offsets(generator))
+    scenario.wait_limit(CORE_WAIT)
+    scenario.strobes(30)
+    scenario.drain()
+    scenario.read(STATUS, 0x2, 0xF)
+
+    # page 0 written and committed, then a core reset just after the strobe that applies it
+    # Rates and phase steps of page 0 are zero, so the write-back that the reset cuts leaves the page as
+    # it was.
+    assert scenario.model.active_page == 1
+    still = [Path(delay_word(2.5 + 1.3 * p), 0, 21000 - 1100 * p, generator.randrange(1 << 28), 0)
+             for p in range(PATHS)]
+    scenario.write_page(still)
+    scenario.set_enable(0xDE)
+    for k, word in enumerate(commit_offsets()):
+        scenario.set_freq(k, word)
+    scenario.write(CTRL, 1)
+    scenario.read(STATUS, 0x3, 0xF)
+    scenario.model.request_commit()
+    scenario.idle(120)
+    scenario.optional = 0xFF
+    scenario.strobes(1, interval=20)
+    scenario.optional = 0
+    assert scenario.model.active_page == 0 and not scenario.model.commit_pending
+    scenario.idle(COMMIT_RESET_EDGE)
+    # The request is still up in hclk, so the core takes it again after the release.
+    scenario.model.commit_pending = True
+    core_pulse(scenario, 3000, pending=True)
+
+    # page 0 live again from the first strobe
+    scenario.strobes(2, interval=20)
+    scenario.poll(STATUS, 0x0, 0x1)
+    scenario.read(STATUS, 0x0, 0xF)
+    assert scenario.model.active_page == 0
+    for p in (0, 7, 10, 15):
+        scenario.read_path(0x400, p, 1)
+    scenario.strobes(38, interval=20)
+    scenario.drain()
+    for p in (0, 7, 10, 15):
+        for field in range(3):
+            scenario.read_path(0x400, p, field)
+    scenario.check_flags(underrun=0, overflow=0, overrun=0)
+    scenario.finish()
+    return scenario
+
+
+def run_readonly_write(taps):
+    generator = random.Random(30)
+    scenario = Scenario("readonly_write", taps)
+    start(scenario, short_paths(generator, longest=16.0), 0xFF, carrier_offsets(generator))
+    scenario.wait_limit(CORE_WAIT)
+    scenario.strobes(20)
+    scenario.drain()
+
+    # ID and STATUS written with no commit pending, then with one
+    for pending in (False, True):
+        if pending:
+            scenario.write_page(short_paths(generator, longest=12.0))
+            scenario.write(CTRL, 1)
+            scenario.model.request_commit()
+        status = 0x1 | (scenario.model.active_page << 1) if pending else scenario.model.active_page << 1
+        scenario.read(STATUS, status, 0xF)
+        for address in (ID, STATUS):
+            for data in (0xFFFFFFFF, 0):
+                scenario.write(address, data, error=True)
+        scenario.read(ID, ID_VALUE)
+        scenario.read(STATUS, status, 0xF)
+        scenario.read(CTRL, 1 if pending else 0, 0xFFFFFFFF)
+    scenario.strobes(20)
+    scenario.poll(STATUS, 0x0, 0x1)
+    assert scenario.model.active_page == 0
+    scenario.read(STATUS, 0x0, 0xF)
+
+    # the same in traffic, back to back
+    scenario.strobes(60, background=True)
+    for address in (ID, STATUS):
+        for data in (0xFFFFFFFF, 0):
+            scenario.write(address, data, error=True, nowait=True)
+            scenario.read(address, ID_VALUE if address == ID else 0x0, 0xFFFFFFFF if address == ID else 0xF,
+                          nowait=True)
+    scenario.read(ENABLE, 0xFF, 0xFF)
+    scenario.join(in_traffic=True)
+    scenario.drain()
+    scenario.check_flags(underrun=0, overflow=0, overrun=0)
+    scenario.finish()
+    return scenario
+
+
+# Strobes 20 cycles apart, and a sample reset of 30 ns among them. The input streams stop at the
+# assertion, so no start comes until they run again. The outputs are stalled for HELD_STALLED of
+# the periods after the release, which would fill every output FIFO and overflow it if the lanes
+# wrote those periods, and then taken for HELD_TAKEN periods more.
+START_INTERVAL = 20
+HELD_STALLED = 3 * OUTPUT_HELD
+HELD_TAKEN = 20
+
+
+def run_output_start(taps):
+    generator = random.Random(28)
+    scenario = Scenario("output_start", taps)
+    start(scenario, short_paths(generator), 0xFF, carrier_offsets(generator))
+    scenario.strobes(30, interval=START_INTERVAL)
+    scenario.drain()
+
+    # sample reset in traffic, then no input
+    scenario.outputs_held = True
+    scenario.unknown_samples = 0xFF
+    scenario.strobes(6, interval=START_INTERVAL, background=True)
+    scenario.idle(9)
+    scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
+    scenario.feed_limit_set(0xFF, 0)
+    scenario.idle(0, 30000)
+    scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
+    scenario.join(in_traffic=True)
+    scenario.unknown_samples = 0
+
+    # periods before the start, with the outputs stalled and then taken
+    scenario.stall(0xFF)
+    scenario.strobes(HELD_STALLED, interval=START_INTERVAL)
+    scenario.idle(100)
+    scenario.read(OVERFLOW, 0, 0xFF)
+    scenario.read(UNDERRUN, 0, 0xFF)
+    scenario.out_ready(0xFF, 1)
+    scenario.strobes(HELD_TAKEN, interval=START_INTERVAL)
+    scenario.idle(200)
+    scenario.read(OVERFLOW, 0, 0xFF)
+    scenario.read(UNDERRUN, 0, 0xFF)
+
+    # start, whose period is the first output of every carrier
+    scenario.feed_set(0xFF, 5000)
+    scenario.feed_limit_set(0xFF, FEED_OPEN)
+    scenario.idle(START_FILL)
+    scenario.outputs_held = False
+    scenario.strobes(40, interval=START_INTERVAL)
+    scenario.drain()
+    scenario.check_flags(underrun=0, overflow=0)
+    scenario.finish()
+    return scenario
+
+
+# Sample resets swept against the end of a period's path sum, with the input streams running
+# across each reset and strobes 20 cycles apart until the first one after the release. The
+# assertion comes SLIP_ASSERT cycles after an smp_clk edge and the release SLIP_HELD cycles and a
+# feed set later, so the output FIFOs' run flags rise in the same clk_core cycle counted from that
+# edge in every reset, while the strobes move one cycle later from one reset to the next. Over
+# START_INTERVAL resets the path sum of some period then ends (offset 42) in each cycle around the
+# rise. The strobes stop before the input FIFOs can hold START_LEVEL samples and come again after
+# SLIP_GAP cycles, when every output of the periods before has left, and the first of them is the
+# start. Every carrier has the same inputs and offset, so each must give carrier 0's outputs in the
+# same order from before the reset on. The periods before the start may give outputs here, so that
+# the order alone decides, and the run output_start holds them to none.
+SLIP_ASSERT = 24
+SLIP_HELD = 25
+SLIP_GAP = 80
+SLIP_STROBES = 20
+
+# Time that the bench takes for a feed set, in ps.
+FEED_SET_PS = 18000
+
+
+def run_output_start_slip(taps):
+    generator = random.Random(29)
+    scenario = Scenario("output_start_slip", taps)
+    scenario.feed_same(40)
+    offset = carrier_offset(-0.9e9)
+    start(scenario, short_paths(generator, longest=8.0), 0xFF, [offset] * CARRIERS)
+    scenario.strobes(60, interval=START_INTERVAL)
+    scenario.drain()
+    base = 6000
+    release = SLIP_ASSERT + SLIP_HELD + max(math.floor(FEED_SET_PS / period + 0.5) for period in GRADE_PERIODS_PS)
+    for shift in range(START_INTERVAL):
+        scenario.order_start()
+        scenario.smp_edge()
+        scenario.idle(shift)
+
+        # sample reset across the strobes
+        scenario.optional = 0xFF
+        scenario.unknown_outputs = 0xFF
+        scenario.unknown_samples = 0xFF
+        scenario.strobes(-((shift - release) // START_INTERVAL) + 1, interval=START_INTERVAL, background=True)
+        scenario.idle(SLIP_ASSERT - shift)
+        scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
+        scenario.idle(SLIP_HELD)
+        scenario.feed_set(0xFF, base)
+        scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
+        scenario.join(in_traffic=True)
+        scenario.idle(SLIP_GAP)
+        scenario.out_sync()
+        scenario.optional = 0
+        scenario.unknown_outputs = 0
+        scenario.unknown_samples = 0
+
+        # start and resumption
+        scenario.strobes(SLIP_STROBES, interval=START_INTERVAL)
+        scenario.drain()
+        scenario.order_check(0xFE, SLIP_STROBES)
+        base += 1000
+    scenario.check_flags(underrun=0, overflow=0)
+    scenario.finish()
+    return scenario
+
+
 RUNS = [run_workload, run_reset_sample, run_reset_core, run_reset_host, run_limits, run_banks, run_host, run_capture,
         run_align, run_commit_edges, run_reset_edges, run_host_race, run_reset_core_sweep, run_output_full,
-        run_reset_core_tags, run_reset_core_capture, run_overrun_window_1125, run_overrun_window_1200]
+        run_reset_core_tags, run_reset_core_capture, run_overrun_window_1125, run_overrun_window_1200,
+        run_host_wait, run_commit_reset, run_commit_reapply, run_readonly_write,
+        run_output_start, run_output_start_slip]
 
 
 def main():

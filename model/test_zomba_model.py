@@ -151,6 +151,21 @@ class ModelTest(unittest.TestCase):
         self.assertIsNone(model.strobe([0] * 8)[0])
         self.assertEqual(model.active_page, 0)
 
+    def test_commit_across_core_reset_takes_its_own_page(self):
+        model = single_path_model(3 << 36, 32768, 0)
+        run_carrier0(model, small_inputs(4, 3))
+        self.assertEqual(model.active_page, 1)
+        for p in range(16):
+            model.write_path(p, 0, field_delay((5 if p == 0 else 2) << 36))
+            model.write_path(p, 1, field_rate_gain(0, 32768 if p == 0 else 0))
+            model.write_path(p, 2, field_phase(0, 0))
+        model.request_commit()
+        model.core_reset()
+        self.assertEqual(model.active_page, 0)
+        model.strobe([0] * 8)
+        self.assertEqual(model.active_page, 0)
+        self.assertEqual(model.read_path(0, 0, 0), field_delay(5 << 36))
+
 
 class FlagTest(unittest.TestCase):
 

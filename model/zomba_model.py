@@ -261,6 +261,7 @@ class ZombaModel:
         self.staged_enable = 0
         self.staged_freq = [0] * CARRIERS
         self.commit_pending = False
+        self.commit_page = 1
         self.core_reset()
 
     # RESETS
@@ -311,14 +312,16 @@ class ZombaModel:
         self.staged_freq[carrier] = signed(value, 34)
 
     def request_commit(self):
+        """The page inactive at the request goes live at the next accepted strobe, across a core reset too."""
         self.commit_pending = True
+        self.commit_page = 1 - self.active_page
 
     def overrun_strobe(self):
         self.overrun = min(self.overrun + 1, 0xFFFF)
 
     # PERIOD
 
-    def strobe(self, samples, underrun_mask=0, dropped_mask=0):
+    def strobe(self, samples, underrun_mask=0, dropped_mask=0, outputs_held=False):
         """Process one accepted strobe.
 
         samples holds the popped word of each carrier (None when unknown).
@@ -328,12 +331,15 @@ class ZombaModel:
         saturated in this period, written or dropped.
         Returns one entry per carrier: None when the carrier is disabled,
         else the output word, or 'X' when it depends on an unknown value.
+        With outputs_held every lane is disabled for the period, as from a
+        sample reset until the start.
         """
         if self.commit_pending:
-            self.active_page ^= 1
+            self.active_page = self.commit_page
             self.enable = self.staged_enable
             self.freq = list(self.staged_freq)
             self.commit_pending = False
+        enable = 0 if outputs_held else self.enable
         n = self.n
         self.underrun |= underrun_mask
 
@@ -357,7 +363,7 @@ class ZombaModel:
                 self.clamp |= 1 << p
             m, _ = split_delay(broadcast["delay"])
             for k in range(CARRIERS):
-                if not (self.enable >> k) & 1:
+                if not (enable >> k) & 1:
                     continue
                 taps = []
                 for j in range(4):
@@ -376,7 +382,7 @@ class ZombaModel:
         outputs = []
         self.period_saturated = 0
         for k in range(CARRIERS):
-            if not (self.enable >> k) & 1:
+            if not (enable >> k) & 1:
                 outputs.append(None)
                 continue
             dropped = (dropped_mask >> k) & 1

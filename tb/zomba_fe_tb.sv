@@ -31,6 +31,11 @@ module zomba_fe_tb;
   localparam logic [7:0] OP_SWEEP_READ  = 8'h19;
   localparam logic [7:0] OP_SMP_EDGE    = 8'h1A;
   localparam logic [7:0] OP_SATURATE_CHECK = 8'h1B;
+  localparam logic [7:0] OP_STROBE_MIX  = 8'h1C;
+  localparam logic [7:0] OP_FIELD_READ  = 8'h1D;
+  localparam logic [7:0] OP_WAIT_LIMIT  = 8'h1E;
+  localparam logic [7:0] OP_ORDER_START = 8'h30;
+  localparam logic [7:0] OP_ORDER_CHECK = 8'h31;
 
   localparam int OPS_MAX = 2048;
   localparam int LINES_MAX = 1024;
@@ -234,6 +239,9 @@ module zomba_fe_tb;
   int line_next = 0;
   int lines_emitted = 0;
   longint strobe_cycle [LINES_MAX];
+  bit strobe_mixed = 1'b0;
+  int mix_widest = 17;
+  logic [15:0] mix_lfsr = 16'h1D2B;
 
   // STROBE PATTERN
   // The strobes keep the sample rate of 61.44 Msps on average: 512 of them in a whole number of
@@ -283,6 +291,11 @@ module zomba_fe_tb;
       if (strobe_pattern) begin
         pattern_position = (pattern_position + 1) % PATTERN_STROBES;
         strobe_gap = pattern_gap(pattern_position);
+      end else if (strobe_mixed) begin
+        mix_lfsr = {mix_lfsr[14:0], mix_lfsr[15] ^ mix_lfsr[13] ^ mix_lfsr[12] ^ mix_lfsr[10]};
+        strobe_gap = mix_lfsr[0] ? SHORTEST_INTERVAL
+                                 : SHORTEST_INTERVAL + 1 + int'(mix_lfsr[8:1]) % (mix_widest - SHORTEST_INTERVAL);
+        strobe_mixed = strobe_left != 0;
       end
     end
   end
@@ -485,6 +498,56 @@ module zomba_fe_tb;
     return count;
   endfunction
 
+  // OUTPUT ORDER
+  // From a mark on, every carrier's outputs are kept in the order they leave, whatever lines they
+  // were matched to, so that carriers fed alike can be compared output by output.
+  localparam int ORDER_MAX = 256;
+  logic [31:0] order_word [CARRIERS][ORDER_MAX];
+  int order_count [CARRIERS];
+  bit order_on = 1'b0;
+
+  always @(posedge smp_clk) begin
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (order_on && startup_done && iq_out_valid[k] === 1'b1 && iq_out_ready[k]) begin
+        if (order_count[k] < ORDER_MAX)
+          order_word[k][order_count[k]] = iq_out_data[32 * k +: 32];
+        order_count[k]++;
+      end
+    end
+  end
+
+  task automatic do_order_start();
+    for (int k = 0; k < CARRIERS; k++)
+      order_count[k] = 0;
+    order_on = 1'b1;
+  endtask
+
+  task automatic do_order_check(input logic [7:0] mask, input int least);
+    logic [7:0] alike;
+    alike = 8'h01;
+    checks++;
+    if (order_count[0] < least)
+      fail($sformatf("carrier 0: %0d outputs since the order mark, expected at least %0d", order_count[0], least));
+    for (int k = 1; k < CARRIERS; k++) begin
+      int shorter;
+      int first_difference;
+      if (!mask[k])
+        continue;
+      checks++;
+      shorter = (order_count[k] < order_count[0]) ? order_count[k] : order_count[0];
+      first_difference = (order_count[k] != order_count[0]) ? shorter : -1;
+      for (int i = shorter - 1; i >= 0; i--)
+        if (i < ORDER_MAX && order_word[k][i] !== order_word[0][i])
+          first_difference = i;
+      if (first_difference >= 0)
+        fail($sformatf("carrier %0d: %0d outputs since the order mark, carrier 0 %0d, first difference at output %0d", k,
+                       order_count[k], order_count[0], first_difference));
+      else
+        alike[k] = 1'b1;
+    end
+    $display("outputs in order since the mark: carrier 0 gave %0d, carriers 0x%02h alike", order_count[0], alike);
+  endtask
+
   // AHB MASTER
   logic        queue_write [QUEUE_MAX];
   logic [11:0] queue_address [QUEUE_MAX];
@@ -494,6 +557,7 @@ module zomba_fe_tb;
   logic        queue_error [QUEUE_MAX];
   logic        queue_check [QUEUE_MAX];
   logic [31:0] queue_rdata [QUEUE_MAX];
+  int          queue_limit [QUEUE_MAX];
   logic        queue_resp [QUEUE_MAX];
   int queue_tail = 0;
   int queue_head = 0;
@@ -504,6 +568,7 @@ module zomba_fe_tb;
   int data_entry = 0;
   int wait_cycles = 0;
   int longest_wait = 0;
+  int wait_limit = 0;
   bit error_first = 1'b0;
   bit host_reset_request = 1'b0;
   bit host_release_request = 1'b0;
@@ -580,6 +645,9 @@ module zomba_fe_tb;
       end else begin
         wait_cycles++;
         error_first = hresp === 1'b1;
+        if (queue_limit[data_entry] != 0 && wait_cycles == queue_limit[data_entry] + 1)
+          fail($sformatf("AHB %s 0x%03h waits more than %0d hclk cycles", queue_write[data_entry] ? "write" : "read",
+                         queue_address[data_entry], queue_limit[data_entry]));
         if (wait_cycles == 400)
           fail($sformatf("AHB transfer to 0x%03h waited 400 hclk cycles", queue_address[data_entry]));
       end
@@ -598,6 +666,7 @@ module zomba_fe_tb;
     queue_size[entry] = size;
     queue_error[entry] = error;
     queue_check[entry] = check;
+    queue_limit[entry] = wait_limit;
     queue_tail++;
     return entry;
   endfunction
@@ -839,6 +908,64 @@ module zomba_fe_tb;
     end
     $display("path %0d delay read at %0d strobe offsets: %0d before the period's advance, %0d after", path, count,
              early, late);
+  endtask
+
+  // READS OF AN ADVANCING FIELD
+  // One two-word read of a field of the live page per strobe, started offset core cycles after the
+  // strobe for offsets 0 to count - 1. The field is start plus step in 46 bits for each period since
+  // first_line, so a phase wraps as the register does, and a rate has a step of zero.
+  task automatic do_field_read(input int path, input int field, input int count, input int first_line,
+                               input longint start, input longint step);
+    int word0;
+    int word1;
+    int line_request;
+    int line_done;
+    int seen;
+    int found;
+    int early;
+    int late;
+    logic [45:0] value;
+    logic [45:0] expected;
+    logic [11:0] address;
+    address = 12'h400 + 12'(32 * path + 8 * field);
+    early = 0;
+    late = 0;
+    for (int offset = 0; offset < count; offset++) begin
+      seen = line_next;
+      while (line_next == seen) begin
+        if (strobe_left == 0) begin
+          fail("background strobes ended before the field reads");
+          return;
+        end
+        @(negedge clk_core);
+      end
+      wait_cycles_core(offset);
+      line_request = line_next;
+      word0 = push_transfer(1'b0, address, 32'h0, 32'h0, 3'd2, 1'b0, 1'b0);
+      word1 = push_transfer(1'b0, address + 12'd4, 32'h0, 32'h0, 3'd2, 1'b0, 1'b0);
+      wait_queue();
+      line_done = line_next;
+      value = {queue_rdata[word1][13:0], queue_rdata[word0]};
+      found = -1;
+      for (int steps = line_request - first_line - 1; steps <= line_done - first_line; steps++) begin
+        expected = 46'(start + longint'(steps) * step);
+        if (found < 0 && value == expected)
+          found = steps;
+      end
+      checks++;
+      if (found < 0)
+        fail($sformatf("path %0d field %0d read 0x%012h at offset %0d is none of its values from %0d to %0d advances",
+                       path, field, value, offset, line_request - first_line - 1, line_done - first_line));
+      else if (found == line_request - first_line - 1)
+        early++;
+      else
+        late++;
+    end
+    if (step == 0)
+      $display("path %0d field %0d read at %0d strobe offsets, all equal to 0x%012h", path, field, count, start);
+    else
+      $display("path %0d field %0d read at %0d strobe offsets: %0d before the period's advance, %0d after", path,
+               field, count, early, late);
   endtask
 
   // SATURATION OF DROPPED OUTPUTS
@@ -1085,6 +1212,22 @@ module zomba_fe_tb;
         OP_SWEEP_READ: do_sweep_read(int'(a), int'(b), int'(c), longint'(d), longint'(e));
         OP_SMP_EDGE: @(posedge smp_clk);
         OP_SATURATE_CHECK: do_saturate_check(a, b[0]);
+        OP_STROBE_MIX: begin
+          while (strobe_left != 0)
+            @(negedge clk_core);
+          if (line_next != int'(d))
+            fail($sformatf("bench line %0d differs from the case line %0d", line_next, d));
+          strobe_pattern = 1'b0;
+          strobe_mixed = 1'b1;
+          mix_widest = int'(b);
+          strobe_gap = SHORTEST_INTERVAL;
+          accepted_left = int'(c);
+          strobe_left = int'(c);
+        end
+        OP_FIELD_READ: do_field_read(int'(a[3:0]), int'(a[5:4]), int'(b), int'(c), longint'(d), longint'(e));
+        OP_WAIT_LIMIT: wait_limit = int'(c);
+        OP_ORDER_START: do_order_start();
+        OP_ORDER_CHECK: do_order_check(a, int'(c));
         default: begin
           fail($sformatf("unknown operation 0x%02h at %0d", code, pc));
           finish_run();
