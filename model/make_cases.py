@@ -1007,6 +1007,79 @@ def run_reset_core_capture(taps):
     return scenario
 
 
+# Core pulses in the output FIFOs' restart, timed as in RESTART_PULSES, in a period that the lanes
+# take. The hold of the lanes' enables after a sample reset starts only at an accepted strobe, so the
+# strobe comes first and the sample reset falls just before the edge of cycle TAKEN_RESET_EDGE
+# (counted as for RESET_AT_WRITE). A reset before the edge of cycle 2 would hold the lanes from this
+# strobe on and leave the tag pipeline empty. The pulse then finds the period's last record, valid,
+# in stage 13 or 11. The FIFO resets drop the period's output, so the case counts its strobe as not
+# accepted.
+TAKEN_RESET_EDGE = 4
+
+
+def run_restart_pulse_taken(taps):
+    generator = random.Random(26)
+    scenario = Scenario("restart_pulse_taken", taps)
+    start(scenario, short_paths(generator, longest=20.0), 0xFF, carrier_offsets(generator))
+    scenario.strobes(30)
+    scenario.drain()
+    loud = [Path(delay_word(2.0 + p), 0, 65535, 0, 0) for p in range(PATHS)]
+    base = 10000
+    for _, pulse_ps, strobe_to_pulse, release_ps, held, to_commit in RESTART_PULSES:
+        # The commit after the pulse takes page 1, so the quiet page must stand there and the loud one
+        # go to page 0.
+        assert scenario.model.active_page == 1
+        scenario.write_page(loud)
+        scenario.commit()
+        scenario.feed_shift(0xFF, 0)
+        scenario.strobes(60)
+        scenario.drain()
+        assert scenario.model.saturate == 0xFF
+        scenario.clear_flags()
+        scenario.feed_limit_set(0xFF, 0)
+        scenario.idle(40)
+
+        # strobe taken, then sample reset and core pulse
+        scenario.smp_edge()
+        scenario.idle(-1 - strobe_to_pulse, pulse_ps)
+        scenario.strobes(1, interval=20, accepted=0)
+        scenario.write(CTRL, 1, nowait=True)
+        scenario.idle(TAKEN_RESET_EDGE)
+        scenario.op(OP_RESET, a=RESET_SAMPLE, b=1)
+        scenario.idle(strobe_to_pulse - TAKEN_RESET_EDGE, -release_ps)
+        scenario.op(OP_RESET, a=RESET_SAMPLE, b=0)
+        scenario.idle(0, release_ps)
+        scenario.op(OP_RESET, a=RESET_CORE, b=1)
+        scenario.idle(held)
+        scenario.op(OP_RESET, a=RESET_CORE, b=0)
+        scenario.model.forget_page(scenario.model.active_page)
+        scenario.model.core_reset()
+        scenario.model.request_commit()
+        scenario.idle(to_commit)
+        scenario.optional = 0xFF
+        scenario.unknown_samples = 0xFF
+        scenario.strobe_at(20, True)
+        scenario.optional = 0
+        scenario.unknown_samples = 0
+        scenario.idle(20)
+        scenario.read(SATURATE, 0, 0xFF)
+        scenario.idle(60)
+        scenario.out_sync()
+
+        # quiet page kept through the pulse
+        scenario.feed_set(0xFF, base)
+        scenario.feed_shift(0xFF, 2, ahead=0)
+        scenario.feed_limit_set(0xFF, FEED_OPEN)
+        scenario.idle(START_FILL)
+        scenario.strobes(CARRIED_PERIODS)
+        scenario.drain()
+        scenario.read(STATUS, 0x2, 0x3)
+        scenario.check_flags(underrun=0, overflow=0)
+        base += 1000
+    scenario.finish()
+    return scenario
+
+
 def run_reset_host(taps):
     generator = random.Random(14)
     scenario = Scenario("reset_host", taps)
@@ -2035,7 +2108,7 @@ RUNS = [run_workload, run_reset_sample, run_reset_core, run_reset_host, run_limi
         run_align, run_commit_edges, run_reset_edges, run_host_race, run_reset_core_sweep, run_output_full,
         run_reset_core_tags, run_reset_core_capture, run_overrun_window_1125, run_overrun_window_1200,
         run_host_wait, run_commit_reset, run_commit_reapply, run_readonly_write,
-        run_output_start, run_output_start_slip]
+        run_output_start, run_output_start_slip, run_restart_pulse_taken]
 
 
 def main():
