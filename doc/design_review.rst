@@ -227,10 +227,11 @@ cases. Each now has a directed bench run or an assertion, run on the RTL.
      - A host read could reach a register file in the cycle that writes
        the same entry back through the other port, where the macro gives
        no defined read data.
-     - Such a read waits one cycle and returns the advanced value.
-     - ``test=host_race`` (reads swept across the write-back), the
-       assertion ``no_read_of_written_entry``, checked by ``make
-       bench-assertions``
+     - Such a read of a delay or phase leaves the register file alone and
+       takes the written value, the advanced one, without waiting.
+     - ``test=host_race`` and ``test=host_wait`` (reads swept across the
+       write-back), the assertions ``no_read_of_written_entry`` and
+       ``bypass_takes_write``, checked by ``make bench-assertions``
 
 Review of the clock gates
 -------------------------
