@@ -58,6 +58,12 @@ if {$design eq "zomba_fe"} {
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root \
   {*}$tree_options
 if {$design eq "zomba_fe"} {
+  # The tree builder moves each functional gate and its OR toward the tree and leaves the scan
+  # gate behind: at 1.2 GHz the core's went 70 um east, and in shift the scan gate then drove
+  # that wire through two buffers, 100 ps after the other trees (runs/54). The roots go back to
+  # the planned point, so that the wire to the tree is common to both modes.
+  clock_roots_place {u_clock_core u_clock_sample u_clock_host} $middle 149.0 4.0
+  detailed_placement
   # The offset is planned at -70 ps at SS and -47 ps at FF. The branch is built of short
   # buffered segments, so that its delay is mostly cell delay. It is aimed 10 ps beyond the plan,
   # because the routed branch comes out about 12 ps later than this placement estimate. The trim
