@@ -1188,7 +1188,9 @@ Each scan gate then drives only its own OR, so that scan_clk reaches the
 three trees in shift as their own clocks do in operation, and the memory
 branch starts from the middle of the memory row. Left to the placer, the
 core's root moved by 70 um between builds and took the insertion and the
-hold buffers with it (runs/47).
+hold buffers with it (runs/47). The tree builder moves each functional gate
+and OR toward its tree too, so the stage places the roots there once before
+the tree and again after it (runs/54).
 
 The core clock controller's own registers (the two stages of its shift
 synchronizer, ``func_enable`` and ``pulse_count``) hang on the root ahead of
