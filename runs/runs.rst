@@ -28,7 +28,10 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``45-grade-build-with-plan.rst``, ``46-grade-plan-review.rst``,
 ``47-top-clock-roots.rst``, ``48-mutant-survivor-proofs.rst``,
 ``49-overrun-window-grades.rst``, ``50-grade-outlines-and-pins.rst``,
-``51-release-1.3-record.rst``, ``52-release-1.3-release.rst``. From
+``51-release-1.3-record.rst``, ``52-release-1.3-release.rst``,
+``53-rtl-fault-repairs.rst``, ``54-record-c0975bb-clock-roots.rst``,
+``55-release-1.3-repaired-record.rst``,
+``56-release-1.3-repaired-release.rst``. From
 runs/11 on, every layout step ran at 4 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -1189,3 +1192,33 @@ at 6).
      - 0
      - 0
      - 5,062
+   * - 53
+     - 5e7d6f8 to c0975bb
+     - both
+     - RTL repairs and their bench runs: each new run fails on release 1.3's RTL and passes on the repair at both periods; CI passes (694 s)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 54
+     - c0975bb, fresh clone
+     - both
+     - record, 1.125 GHz: SIGNOFF PASS, own checks pass; not a record, superseded by runs/55
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - 54
+     - c0975bb, fresh clone, GRADE=1200
+     - both
+     - record, 1.2 GHz: SIGNOFF PASS; own check hold-buffer area fails, top 15.35% (tree builder moved the core's root); not a record
+     -
+     -
+     -
+     - 0
+     - 0
+     -

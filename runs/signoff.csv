@@ -1,36 +1,36 @@
 name,figure,value
 zomba_fe,bench_cycles,12535
 zomba_fe,bench_msps,61.44
-zomba_fe,cell_area_um2,4990.31
+zomba_fe,cell_area_um2,5108.53
 zomba_fe,core_area_um2,150907
 zomba_fe,die_area_um2,152791
-zomba_fe,excepted_endpoints,1612
+zomba_fe,excepted_endpoints,1622
 zomba_fe,exceptions,21
-zomba_fe,hold_slack_ns,0.009305
+zomba_fe,hold_slack_ns,0.009359
 zomba_fe,max_delays_ns,0.888
-zomba_fe,own_power_mw,11.8215
+zomba_fe,own_power_mw,12.0828
 zomba_fe,period_ns,0.8889
-zomba_fe,power_mw,267.23
-zomba_fe,setup_slack_ns,0.052381
-zomba_fe,synth_cells,19391
-zomba_fe,timed_endpoints,30872
-zomba_fe,wire_length_um,478245
+zomba_fe,power_mw,267.075
+zomba_fe,setup_slack_ns,0.091698
+zomba_fe,synth_cells,19475
+zomba_fe,timed_endpoints,30902
+zomba_fe,wire_length_um,473190
 zomba_fe_1200,bench_cycles,13363
 zomba_fe_1200,bench_msps,61.44
-zomba_fe_1200,cell_area_um2,5061.84
+zomba_fe_1200,cell_area_um2,4986.2
 zomba_fe_1200,core_area_um2,150907
 zomba_fe_1200,die_area_um2,152791
-zomba_fe_1200,excepted_endpoints,1612
+zomba_fe_1200,excepted_endpoints,1622
 zomba_fe_1200,exceptions,21
-zomba_fe_1200,hold_slack_ns,0.008996
+zomba_fe_1200,hold_slack_ns,0.005313
 zomba_fe_1200,max_delays_ns,0.833
-zomba_fe_1200,own_power_mw,12.7111
+zomba_fe_1200,own_power_mw,12.2405
 zomba_fe_1200,period_ns,0.83333
-zomba_fe_1200,power_mw,259.777
-zomba_fe_1200,setup_slack_ns,0.025834
-zomba_fe_1200,synth_cells,19386
-zomba_fe_1200,timed_endpoints,30872
-zomba_fe_1200,wire_length_um,473137
+zomba_fe_1200,power_mw,259.291
+zomba_fe_1200,setup_slack_ns,0.040035
+zomba_fe_1200,synth_cells,19440
+zomba_fe_1200,timed_endpoints,30902
+zomba_fe_1200,wire_length_um,478356
 zomba_fe_rev1,bench_cycles,12535
 zomba_fe_rev1,bench_msps,61.44
 zomba_fe_rev1,cell_area_um2,5036.73
@@ -48,19 +48,19 @@ zomba_fe_rev1,timed_endpoints,30734
 zomba_fe_rev1,wire_length_um,481047
 zomba_lane,bench_cycles,12535
 zomba_lane,bench_msps,61.44
-zomba_lane,cell_area_um2,4238.81
+zomba_lane,cell_area_um2,4222.98
 zomba_lane,core_area_um2,7017.94
 zomba_lane,die_area_um2,7410.45
 zomba_lane,excepted_endpoints,84
 zomba_lane,exceptions,10
-zomba_lane,hold_slack_ns,0.008297
+zomba_lane,hold_slack_ns,0.010107
 zomba_lane,max_delays_ns,0.888
 zomba_lane,period_ns,0.8889
-zomba_lane,power_mw,12.7953
-zomba_lane,setup_slack_ns,0.012168
-zomba_lane,synth_cells,27497
+zomba_lane,power_mw,12.7405
+zomba_lane,setup_slack_ns,0.014698
+zomba_lane,synth_cells,27586
 zomba_lane,timed_endpoints,14749
-zomba_lane,wire_length_um,104170
+zomba_lane,wire_length_um,105058
 zomba_lane_1200,bench_cycles,13363
 zomba_lane_1200,bench_msps,61.44
 zomba_lane_1200,cell_area_um2,4054.09
@@ -71,7 +71,7 @@ zomba_lane_1200,exceptions,10
 zomba_lane_1200,hold_slack_ns,0.009632
 zomba_lane_1200,max_delays_ns,0.833
 zomba_lane_1200,period_ns,0.83333
-zomba_lane_1200,power_mw,11.7396
+zomba_lane_1200,power_mw,11.7395
 zomba_lane_1200,setup_slack_ns,0.01228
 zomba_lane_1200,synth_cells,32438
 zomba_lane_1200,timed_endpoints,14749
