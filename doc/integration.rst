@@ -241,7 +241,7 @@ Insertion
 The port budgets count from the mean arrival of the port's clock at the top's
 own registers, not from the clock pin. The table gives the ``clk_core``
 mean, measured from the clock pin in the flat clock sessions of the record
-runs of release 1.3 with the 5% derates (runs/51), and the latest
+runs of release 1.3 with the 5% derates (runs/55), and the latest
 ``clk_core`` sink across the hierarchy. The clock tree stage delays the
 ``smp_clk`` and ``hclk`` roots until their registers arrive with those of
 ``clk_core`` (within 10 ps at placement), and ``scan_clk`` reaches the
@@ -256,19 +256,19 @@ follow the ``clk_core`` mean; they were not measured for release 1.3.
      - At FF
      - Latest ``clk_core`` sink (at most 595 ps at SS)
    * - 1.125 GHz
-     - 470 ps
+     - 476 ps
      - 288 ps
-     - 492.2 ps at SS, 307.2 ps at FF
+     - 496.2 ps at SS, 308.0 ps at FF
    * - 1.2 GHz
-     - 503 ps
-     - 312 ps
-     - 521.7 ps at SS, 330.0 ps at FF
+     - 529 ps
+     - 327 ps
+     - 547.6 ps at SS, 346.6 ps at FF
 
 Every register on a port path lies within 5% of the period of that mean
 (44 ps for ``clk_core``, 42 ps in the 1.2 GHz grade, 203 ps for ``smp_clk``,
 125 ps for ``hclk``), and the block was closed with that spread. The sign-off
 command's clocks check holds every port register to it at both grades
-(runs/51).
+(runs/55).
 
 The chip's tree should clock the registers that talk to the block at the
 block's mean arrival. Skew from that point comes out of the chip's side of

@@ -5,12 +5,13 @@ Release 1.3
 -----------
 
 Release 1.3 has two grades, measured at TT in the bench's workload by the
-sign-off command's power check on the layouts of the record runs (runs/51,
-commit b088466). ``make power-signoff power-groups`` on those builds wrote
-the tables by group, unit and block, committed as
-``doc/power_tables_1125.rst`` and ``doc/power_tables_1200.rst``. The
-memories' figures, and so the chip's, are estimates from their abstract
-models.
+sign-off command's power check on the layouts of the record runs (runs/55,
+commit 306b9a3). The tables by group, unit and block below and in
+``doc/power_tables_1125.rst`` and ``doc/power_tables_1200.rst`` were
+written by ``make power-signoff power-groups`` on the layouts of runs/51
+(commit b088466), before the RTL's repairs, and were not made again for
+runs/55. The memories' figures, and so the chip's, are estimates from their
+abstract models.
 
 .. list-table::
    :header-rows: 1
@@ -21,27 +22,27 @@ models.
      - 1.2 GHz
      - Goal
    * - Lane
-     - 12.795 mW
+     - 12.740 mW
      - at most 13.0 mW
-     - 11.740 mW
+     - 11.739 mW
      - at most 12.87 mW
    * - Chip (estimate)
-     - 267.23 mW
+     - 267.07 mW
      - at most 280 mW
-     - 259.78 mW
+     - 259.29 mW
      - at most 268.9 mW
    * - The top's own cells
-     - 11.82 mW
+     - 12.08 mW
      - at most 13.0 mW
-     - 12.71 mW
+     - 12.24 mW
      - at most 12.85 mW
    * - Lanes and the top's own cells
-     - 114.18 mW
+     - 114.00 mW
      - at most 117 mW
-     - 106.63 mW
+     - 106.15 mW
      -
 
-.. list-table:: The top by group, mW
+.. list-table:: The top by group, mW, on the layouts of runs/51
    :header-rows: 1
 
    * - Group
@@ -72,10 +73,12 @@ models.
      - 102.362
      - 93.917
 
-The 1.125 GHz lane is release 1.2's, so its power is release 1.2's. The
-top's own cells there draw 0.61 mW less than in release 1.2, on a layout
-with the clock roots placed, 0.9 points less of hold buffers and 38 ps less
-insertion (runs/47); the groups of the two layouts were not compared. At 1.2 GHz the lane's power falls by 1.06 mW with the
+In runs/51 the 1.125 GHz lane was release 1.2's, and the top's own cells
+drew 0.61 mW less than in release 1.2, on a layout with the clock roots
+placed, 0.9 points less of hold buffers and 38 ps less insertion (runs/47);
+the groups of the two layouts were not compared. In runs/55 the 1.125 GHz
+lane, synthesized again on the workload of the repaired top, draws
+0.055 mW less than release 1.2's. At 1.2 GHz the lane's power falls by 1.06 mW with the
 lifted synthesis bar, while the top's clock tree grows: 494 cells (461 tree
 buffers) against 405 (378), and 4.14 mW against 3.35 mW, of which the
 faster clock explains 0.22 mW. What built the extra 83 tree buffers was not

@@ -1719,14 +1719,13 @@ was built 16.8 ps and 8.9 ps off plan at worst, and the top's hold buffers
 came to 9.98%, at the edge of their budget, and the insertion at SS to
 572.8 ps (runs/45). Both came from the clock roots, which the placer had
 put 50 um east of the middle, and the roots are now placed (see 'Clock
-tree and skew schedule'). With them placed and release 1.2's pins, the
-grade's top has 7.46% of hold buffers and 521.7 ps of insertion, and the
-offset is built 17.7 ps and 7.6 ps off plan at worst after the trim
-(runs/51). Before the trim it was 28.9 ps off at SS, because the routed
-register tree came 25 ps later in the west carriers than in the east while
-the memory branch stayed flat, which the trim corrects pin by pin. The
-first layout shows no multi-register loop and no fixed latency beside a
-short stage, so no other offset is added.
+tree and skew schedule'). With them placed before the tree and again after
+it, and release 1.2's pins, the grade's top has 5.78% of hold buffers and
+547.6 ps of insertion, and the offset is built 6.5 ps and 9.8 ps off plan
+at worst after the trim, 10.0 ps and 13.9 ps before it (runs/55). The trim
+corrects the offset pin by pin where the routed register tree arrives
+unevenly across the die. The first layout shows no multi-register loop and
+no fixed latency beside a short stage, so no other offset is added.
 
 Threshold recovery
 ~~~~~~~~~~~~~~~~~~

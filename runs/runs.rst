@@ -1222,3 +1222,43 @@ at 6).
      - 0
      - 0
      -
+   * - 55
+     - 306b9a3, fresh clone
+     - lane
+     - record, 1.125 GHz: SIGNOFF PASS, 12.740 mW
+     - +14.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,223
+   * - 55
+     - 306b9a3, fresh clone
+     - top
+     - record, 1.125 GHz: SIGNOFF PASS, own checks pass, 267.1 mW
+     - +91.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 5,109
+   * - 55
+     - 306b9a3, fresh clone, GRADE=1200
+     - lane
+     - record, 1.2 GHz: SIGNOFF PASS, 11.739 mW
+     - +12.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,054
+   * - 55
+     - 306b9a3, fresh clone, GRADE=1200
+     - top
+     - record, 1.2 GHz: SIGNOFF PASS, own checks and outlines pass, 259.3 mW
+     - +40.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,986
