@@ -12,13 +12,17 @@ of 1.1 and makes the metal-only change on it.
 Release 1.3
 -----------
 
-Release 1.3 is commit ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``. It
-carries two speed grades of the same design, signed off at that commit:
-``clk_core`` at 1.125 GHz (``zomba_lane``, ``zomba_fe``) and at 1.2 GHz
-(``zomba_lane_1200``, ``zomba_fe_1200``). ID reads 0x5A4F_1300 at both. The
-ports, the register map, the outlines and the pins are those of release
-1.2 at both grades, so either grade takes release 1.2's place in the chip.
-The 1.125 GHz lane is release 1.2's lane, the same DEF byte for byte.
+Release 1.3 is commit ``7a8b6debd3f328002a35e106044e5bcaa588cf41``. It carries two speed grades of the
+same design, signed off at that commit: ``clk_core`` at 1.125 GHz
+(``zomba_lane``, ``zomba_fe``) and at 1.2 GHz (``zomba_lane_1200``,
+``zomba_fe_1200``). ID reads 0x5A4F_1300 at both. The ports, the register
+map, the outlines and the pins are those of release 1.2 at both grades, so
+either grade takes release 1.2's place in the chip.
+
+Commit ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``, signed off as release
+1.3 before, is withdrawn: its RTL has four faults, which lose or corrupt
+data or stall the bus, and its 1.2 GHz hand-off times ``clk_core`` at
+1.125 GHz (runs/53). Nothing of it went further than its hand-off.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -63,21 +67,48 @@ What changed and why
        proved (runs/48).
    * - The hand-off carries the skew schedule of the grade it builds
        (``doc/skew_schedule.rst``, ``doc/skew_schedule_1200.rst``).
-     - It carried release 1.2's schedule for either grade. The change came
-       after the release commit and touches no layout.
+     - It carried release 1.2's schedule for either grade.
+   * - A host read of a delay or phase that meets its entry's write-back
+       takes the written value without waiting.
+     - With strobes 17 cycles apart, a read of the live page's path 10 was
+       put off period after period, and ``hreadyout`` stayed low (runs/53).
+   * - A commit puts live the page that was inactive when COMMIT was
+       written, also across ``rst_core_n``.
+     - The page flipped at the commit, and a core reset had made page 0
+       active, so the host's page 1 stayed out and the replaced one went
+       live (runs/53).
+   * - After a sample reset one register holds every lane's enable low from
+       the next pop until the start.
+     - Lanes wrote outputs before the start, each from its own synchronizer,
+       so a lane could stay a period behind the others (runs/53).
+   * - Writes to ID and STATUS get the two-cycle ERROR.
+     - They answered OKAY (runs/53).
+   * - The hand-off's SDCs set the grade's ``clk_core`` period by
+       themselves, and the manifest check fails on any other.
+     - The 1.2 GHz hand-off read 888.9 ps (runs/53).
+   * - Bench runs ``host_wait``, ``commit_reset``, ``commit_reapply``,
+       ``readonly_write``, ``output_start`` and ``restart_pulse_taken``, and
+       ``make output-start-slip``, which makes one lane's synchronizer late.
+     - Each repair has a test that fails on the withdrawn RTL, and
+       ``restart_pulse_taken`` catches the mutants that the output hold hid
+       from ``reset_core`` (runs/53).
+   * - The tree stage places the clock roots again after the tree is built.
+     - The tree builder had moved the 1.2 GHz core's gate and OR 70 um from
+       its scan gate, and the top's hold buffers came to 15.35% of its cell
+       area (runs/54).
 
 Sign-off
 ~~~~~~~~
 
 ``make signoff RECORD=1`` and ``make signoff GRADE=1200 RECORD=1
 OUTLINE_REFERENCE_BUILD=...``, run side by side at 4 threads and 7 cores
-each on fresh clones of commit b088466 into empty build folders, gave
+each on fresh clones of commit 306b9a3 into empty build folders, gave
 SIGNOFF PASS on all four configurations with every power goal met, every
 own check passing and both grades' LEF views equal, and wrote
-``runs/signoff.csv`` (runs/51). ``make signoff RELEASE=1`` and ``make
+``runs/signoff.csv`` (runs/55). ``make signoff RELEASE=1`` and ``make
 signoff GRADE=1200 RELEASE=1`` on the release commit passed under the
-release bars at all four, with every recorded figure within the record and
-every own check passing (runs/52).
+release bars at all four, rebuilding nothing, with every recorded figure
+within the record and every own check passing (runs/56).
 
 Figures against 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -91,92 +122,86 @@ Figures against 1.2
      - 1.2 GHz
    * - Setup at SS, sign-off, lane and top
      - 0
-     - +12.2 ps and +52.4 ps (+12.2 and +51.7 ps)
-     - +12.3 ps and +25.8 ps
+     - +14.7 ps and +91.7 ps (+12.2 and +51.7 ps)
+     - +12.3 ps and +40.0 ps
    * - Hold at FF, sign-off, lane and top
      - 0
-     - +8.3 ps and +9.3 ps (+8.3 and +7.0 ps)
-     - +9.6 ps and +9.0 ps
+     - +10.1 ps and +9.4 ps (+8.3 and +7.0 ps)
+     - +9.6 ps and +5.3 ps
    * - Flat setup at SS, hold at FF
      - 0
-     - +4.0 ps, +8.5 ps (the same)
-     - +6.5 ps, +9.9 ps
+     - +7.2 ps, +10.1 ps (+4.0 ps, +8.5 ps)
+     - +6.4 ps, +9.9 ps
    * - Power at TT in the workload: lane, chip, the top's own cells
      - 13.0, 280 and 13.0 mW; at 1.2 GHz 12.87, 268.9 and 12.85 mW
-     - 12.80, 267.2 and 11.82 mW (12.80, 267.9 and 12.43 mW)
-     - 11.74, 259.8 and 12.71 mW
+     - 12.74, 267.1 and 12.08 mW (12.80, 267.9 and 12.43 mW)
+     - 11.74, 259.3 and 12.24 mW
    * - Lane placed, routed
      - 58%, band 56% to 60% placed
-     - 58.9%, 60.4% (the same)
+     - 59.0%, 60.2% (58.9%, 60.4%)
      - 56.3%, 57.8%
    * - Hold buffers, lane and top
      - under 10%
-     - 2.08% and 6.13% (2.08% and 7.00%)
-     - 2.03% and 7.46%
+     - 2.18% and 6.69% (2.08% and 7.00%)
+     - 2.03% and 5.78%
    * - SLVT share, lane and top
      - at most 32%
-     - 6.9% and 3.4% (6.9% and 2.8%)
-     - 6.3% and 5.1%
+     - 6.8% and 4.4% (6.9% and 2.8%)
+     - 6.3% and 4.8%
    * - ``clk_core`` insertion, flat at SS
      - 595 ps
-     - 492.2 ps (530.1 ps)
-     - 521.7 ps
+     - 496.2 ps (530.1 ps)
+     - 547.6 ps
    * - Skew apart from the offsets, SS and FF
      - 100 ps
-     - 32.7 and 26.7 ps (36.5 and 32.6 ps)
-     - 53.4 and 40.1 ps
+     - 32.8 and 30.3 ps (36.5 and 32.6 ps)
+     - 34.2 and 30.5 ps
    * - MACRO_EARLY, worst pin against plan, SS and FF
      - 20 ps
-     - 7.0 and 5.5 ps (14.8 and 12.0 ps)
-     - 17.7 and 7.6 ps
+     - 6.2 and 8.4 ps (14.8 and 12.0 ps)
+     - 6.5 and 9.8 ps
    * - Static drop, lane and top
      - 1.0%, 2.0%
-     - 0.40% and 1.02% (the same)
-     - 0.27% and 1.03%
+     - 0.32% and 1.02% (0.40% and 1.02%)
+     - 0.27% and 1.02%
    * - Workload rate, read address to path sum
      - 61.44 Msps, 12 cycles
      - 61.44 Msps, 10 cycles (the same)
      - 61.44 Msps, 10 cycles
    * - Cells, lane synthesized and routed
      -
-     - 27,497 and 30,553 (the same)
+     - 27,586 and 30,479 (27,497 and 30,553)
      - 32,438 and 35,334
    * - Cells, top synthesized and routed
      -
-     - 19,391 and 37,484 (19,398 and 37,626)
-     - 19,386 and 38,396
+     - 19,475 and 38,163 (19,398 and 37,626)
+     - 19,440 and 37,516
    * - Spare cells, lane and top
      - 1% to 2%
-     - 1.40% and 1.40% (1.40% and 1.38%)
-     - 1.46% and 1.39%
-
-The figures under the release bars are in runs/52.
+     - 1.40% and 1.38% (1.40% and 1.38%)
+     - 1.46% and 1.41%
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* The 1.2 GHz grade's MACRO_EARLY is built 17.7 ps off plan at SS after
-  the trim, with 2.3 ps to its limit of 20 ps, and was 28.9 ps off before
-  it. The memory branch arrives within 9 ps from west to east, while the
-  routed register tree came about 25 ps later in the west carriers than in
-  the east, inside the tree builder's skew bound. A layout change that moves
-  the register tree can take the offset past its limit; the trim stage then
-  has to find it again.
 * The grade's lane, with release 1.2's pins, has 1.9 ps less setup and
   0.5 ps less hold and draws 0.07 mW more than the lane of runs/45, whose
-  pins followed its own netlist. The top's own cells draw 12.71 mW at
-  1.2 GHz, 0.14 mW under their goal, against 12.00 mW in runs/45.
+  pins followed its own netlist.
 * The reserve register across the filter's byte products is specified and
   not built, and review findings G1 to G3, which are about it, have no run.
-* Two mutant survivors, lane 94 and top 100, are argued, not proved. The
-  seven proofs of runs/48 rest on two rules at the lane's ports that the
-  bench checks in every run and nothing proves of the top, and on the
-  datapath reading the record register only at its first stage, which is
-  read from the RTL. Top 94 is caught only by a scan capture.
+* Two mutant survivors, lane 94 and top 101 (the mutant that the proofs in
+  ``formal/`` call top 100), are argued, not proved. The seven proofs of
+  runs/48 rest on two rules at the lane's ports that the bench checks in
+  every run and nothing proves of the top, and on the datapath reading the
+  record register only at its first stage, which is read from the RTL.
+* ``restart_pulse_taken`` catches lane mutant 96 only if the kept record's
+  write lands in the nine cycles in which the restarted output FIFO takes
+  writes; at 1.125 GHz it lands on the first of them (runs/53).
 * The bench drives the strobe only at ``clk_core`` edges, so the phase at
   which a strobe 14.5 ns late is accepted at 1.125 GHz as well (the
   accepted strobe less than 0.28 ns before its sampling edge) is stated in
   the interface and not run.
+* The power tables by group are those of runs/51's layouts.
 * Those of 1.2 on the memory views, the RC rules, the port budget
   procedures and the drop limits still hold. The memories' power, and so
   the chip's, is an estimate from their abstract models.
@@ -357,14 +382,14 @@ only at a fixed count:
 
    git clone REPOSITORY zomba-1.3
    cd zomba-1.3
-   git checkout ebf2270fbd631680d1dc71630be10a5a9acc8ab0
+   git checkout 7a8b6debd3f328002a35e106044e5bcaa588cf41
    mkdir /var/cache/zomba-1.3
    ln -s /var/cache/zomba-1.3 build
    make signoff THREADS=4
 
    git clone REPOSITORY zomba-1.3-1200
    cd zomba-1.3-1200
-   git checkout ebf2270fbd631680d1dc71630be10a5a9acc8ab0
+   git checkout 7a8b6debd3f328002a35e106044e5bcaa588cf41
    mkdir /var/cache/zomba-1.3-1200
    ln -s /var/cache/zomba-1.3-1200 build
    make signoff GRADE=1200 THREADS=4 OUTLINE_REFERENCE_BUILD=/var/cache/zomba-1.3
@@ -380,14 +405,18 @@ from an existing clone. The make command of each release is:
      - Command
      - Record
    * - 1.3, 1.125 GHz
-     - ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``
+     - ``7a8b6debd3f328002a35e106044e5bcaa588cf41``
      - ``make signoff THREADS=4``
-     - runs/51, runs/52
+     - runs/55, runs/56
    * - 1.3, 1.2 GHz
-     - ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``
+     - ``7a8b6debd3f328002a35e106044e5bcaa588cf41``
      - ``make signoff GRADE=1200 THREADS=4 OUTLINE_REFERENCE_BUILD=FOLDER``,
        with the 1.125 GHz build of the same commit in FOLDER, so that its
        LEF views are compared
+     - runs/55, runs/56
+   * - 1.3 as first signed off, withdrawn
+     - ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``
+     - as 1.3; its faults are in runs/53
      - runs/51, runs/52
    * - 1.2
      - ``5e4fc56713d1f16d70e00c45e7732635a7f175dd``

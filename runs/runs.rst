@@ -1262,3 +1262,23 @@ at 6).
      - 0
      - 0
      - 4,986
+   * - 56
+     - 7a8b6de, copies of runs/55's builds
+     - both
+     - release, 1.125 GHz: SIGNOFF PASS under the release bars, record 17 of 17 and 18 of 18, own checks pass
+     - +91.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 5,109
+   * - 56
+     - 7a8b6de, copies of runs/55's builds, GRADE=1200
+     - both
+     - release, 1.2 GHz: SIGNOFF PASS under the release bars, record 17 of 17 and 18 of 18, own checks and outlines pass
+     - +40.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,986
