@@ -336,4 +336,10 @@ module zomba_lane #(
     end
   end
 
+  // The top drops every period that may not be written by holding the core side in reset, so a
+  // path sum never meets a FIFO that is still coming out of reset, where each lane would decide
+  // alone. Only a sum in the cycle in which a reset is asserted finds the write refused.
+  sum_meets_writable_fifo: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    sum_done |-> fifo_write_allowed || (!rst_fifo_core_n && $past(rst_fifo_core_n)));
+
 endmodule

@@ -111,7 +111,9 @@ module ahb_regs (
   assign table_word1      = addr[2];
   assign mapped           = is_id || is_ctrl || is_status || is_core_register || is_enable || is_freq || is_table;
 
-  assign refused = write && (is_id || is_status || (is_table && table_active) || (busy && (is_enable || is_freq || is_table)));
+  // A commit requested in a core reset would be taken after the release, so it is refused.
+  assign refused = write && (is_id || is_status || (is_table && table_active) || (busy && (is_enable || is_freq || is_table))
+                             || (is_ctrl && hwdata[0] && !core_rst_hclk_n));
 
   assign access_error = !word_access || !mapped || refused || ((is_core_register || is_table) && !core_rst_hclk_n);
 

@@ -360,14 +360,12 @@ module zomba_fe (
   end
 
   // OUTPUT START
-  // After a sample reset every lane drops its outputs until the start, which pops input sample 0
-  // of every carrier. The lanes see the hold as their enables, so that one register decides the
-  // first written period for all of them. The hold reaches the lanes only at a pop, so that no
-  // enable moves within a period, and leaves them three cycles after the start's pop, two cycles
-  // ahead of its first record.
-  logic       outputs_held;
-  logic       lanes_held;
-  logic [7:0] lane_enable;
+  // After a sample reset no lane writes until the start, which pops input sample 0 of every
+  // carrier. One register decides it for all lanes: it holds their core sides in reset from the
+  // clk_core edge after the assertion until two cycles after the start's pop. The periods that
+  // the lanes have taken are dropped at that edge in every lane, and the first period that any
+  // lane takes is the start's.
+  logic outputs_held;
 
   always_ff @(posedge clk_core_tree) begin
     if (!smp_rst_core_n) begin
@@ -377,20 +375,11 @@ module zomba_fe (
     end
   end
 
-  always_ff @(posedge clk_core_tree) begin
-    if (!outputs_held) begin
-      lanes_held <= 1'b0;
-    end else if (period_start) begin
-      lanes_held <= 1'b1;
-    end
-  end
-
-  assign lane_enable = cfg_enable & {8{!lanes_held}};
-
   // LANE RESET SYNCHRONIZERS
   // Each lane has its own core-side synchronizers, placed beside it, so that the reset wire
   // from a synchronizer to a far lane stays short. They assert with the raw reset, as the
   // shared ones do, and release on the same clk_core edge.
+  logic [7:0] lane_rst_sync_n;
   logic [7:0] lane_rst_core_n;
   logic [7:0] lane_rst_fifo_core_n;
 
@@ -398,7 +387,7 @@ module zomba_fe (
     zomba_reset_sync u_reset_core (
       .clk       (clk_core_tree),
       .rst_in_n  (rst_core_n),
-      .rst_out_n (lane_rst_core_n[k])
+      .rst_out_n (lane_rst_sync_n[k])
     );
 
     zomba_reset_sync u_reset_fifo_core (
@@ -407,6 +396,8 @@ module zomba_fe (
       .rst_out_n (lane_rst_fifo_core_n[k])
     );
   end
+
+  assign lane_rst_core_n = lane_rst_sync_n & {8{!outputs_held}};
 
   // LANES
   zomba_lane u_lane_0 (
@@ -425,7 +416,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[0]),
-    .cfg_enable      (lane_enable[0]),
+    .cfg_enable      (cfg_enable[0]),
     .cfg_freq        (cfg_freq[33:0]),
     .stat_overflow   (lane_overflow[0]),
     .stat_clamp      (lane_saturate[0]),
@@ -454,7 +445,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[1]),
-    .cfg_enable      (lane_enable[1]),
+    .cfg_enable      (cfg_enable[1]),
     .cfg_freq        (cfg_freq[67:34]),
     .stat_overflow   (lane_overflow[1]),
     .stat_clamp      (lane_saturate[1]),
@@ -483,7 +474,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[2]),
-    .cfg_enable      (lane_enable[2]),
+    .cfg_enable      (cfg_enable[2]),
     .cfg_freq        (cfg_freq[101:68]),
     .stat_overflow   (lane_overflow[2]),
     .stat_clamp      (lane_saturate[2]),
@@ -512,7 +503,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[3]),
-    .cfg_enable      (lane_enable[3]),
+    .cfg_enable      (cfg_enable[3]),
     .cfg_freq        (cfg_freq[135:102]),
     .stat_overflow   (lane_overflow[3]),
     .stat_clamp      (lane_saturate[3]),
@@ -541,7 +532,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[4]),
-    .cfg_enable      (lane_enable[4]),
+    .cfg_enable      (cfg_enable[4]),
     .cfg_freq        (cfg_freq[169:136]),
     .stat_overflow   (lane_overflow[4]),
     .stat_clamp      (lane_saturate[4]),
@@ -570,7 +561,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[5]),
-    .cfg_enable      (lane_enable[5]),
+    .cfg_enable      (cfg_enable[5]),
     .cfg_freq        (cfg_freq[203:170]),
     .stat_overflow   (lane_overflow[5]),
     .stat_clamp      (lane_saturate[5]),
@@ -599,7 +590,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[6]),
-    .cfg_enable      (lane_enable[6]),
+    .cfg_enable      (cfg_enable[6]),
     .cfg_freq        (cfg_freq[237:204]),
     .stat_overflow   (lane_overflow[6]),
     .stat_clamp      (lane_saturate[6]),
@@ -628,7 +619,7 @@ module zomba_fe (
     .rec_gain        (rec_gain),
     .rec_phase       (rec_phase),
     .hist_data       (hist_data[7]),
-    .cfg_enable      (lane_enable[7]),
+    .cfg_enable      (cfg_enable[7]),
     .cfg_freq        (cfg_freq[271:238]),
     .stat_overflow   (lane_overflow[7]),
     .stat_clamp      (lane_saturate[7]),
