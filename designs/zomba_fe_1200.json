@@ -89,7 +89,9 @@
       "+test=align",
       "+test=commit_edges",
       "+test=reset_edges",
-      "+test=host_race"
+      "+test=host_race",
+      "+test=output_start_pulse",
+      "+test=commit_in_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,7 @@ OP_FIELD_READ = 0x1D
 OP_WAIT_LIMIT = 0x1E
 OP_ORDER_START = 0x30
 OP_ORDER_CHECK = 0x31
+OP_RESET_PULSE = 0x32
 
 AHB_WRITE = 1
 AHB_NOWAIT = 2
@@ -144,6 +145,7 @@ class Scenario:
         self.held = {}
         self.dropped_saturated = [0] * CARRIERS
         self.outputs_held = False
+        self.outputs_dropped = False
         self.op(OP_FEED_SHIFT, a=0xFF, b=shift, c=0)
 
     def op(self, code, a=0, b=0, c=0, d=0, e=0):
@@ -175,7 +177,7 @@ class Scenario:
                 samples.append(0)
                 underrun |= 1 << k
                 self.feed_index[k] += 1
-        outputs = self.model.strobe(samples, underrun, dropped)
+        outputs = self.model.strobe(samples, underrun, dropped, outputs_held=self.outputs_dropped)
         for k in range(CARRIERS):
             self.dropped_saturated[k] += (dropped & self.model.period_saturated) >> k & 1
         present = 0
@@ -414,6 +416,10 @@ class Scenario:
         The strobes come at the sample rate while the design's clocks stand still.
         """
         self.op(OP_CAPTURE, c=strobes, d=lead_ps)
+
+    def reset_pulse(self, which, width_ps):
+        """A reset pulse of width_ps, however short, 0.3 ns after the current clk_core falling edge."""
+        self.op(OP_RESET_PULSE, a=which, d=width_ps)
 
     def reset_edge(self, which, before_ps):
         self.op(OP_RESET_EDGE, a=which, b=before_ps)
@@ -2104,11 +2110,123 @@ def run_output_start_slip(taps):
     return scenario
 
 
+# Sample reset pulses swept across the period under way. Strobes come 20 cycles apart, and the pulse
+# starts PULSE_STARTS cycles after the second strobe, while the path sums of both periods are still to
+# come (offset 41). The input streams stop at the pulse and open again once every FIFO has restarted,
+# so the next strobe is the start. Neither period may give an output on any carrier, whatever the
+# pulse's width, and every carrier's first output after the pulse is the start's period. A pulse at
+# cycle 19 can meet the first period's path sum, whose output is then optional.
+PULSE_WIDTHS_PS = (20, 1000, 3000, 6000, 10000)
+PULSE_STARTS = range(6, 20)
+PULSE_RESTART = 80
+PULSE_STROBES = 5
+
+
+def run_output_start_pulse(taps):
+    generator = random.Random(31)
+    scenario = Scenario("output_start_pulse", taps)
+    start(scenario, short_paths(generator, longest=8.0), 0xFF, carrier_offsets(generator))
+    scenario.strobes(20, interval=START_INTERVAL)
+    scenario.drain()
+    base = 6000
+    for width in PULSE_WIDTHS_PS:
+        for cycle in PULSE_STARTS:
+            # two periods under way at the pulse
+            first_line = len(scenario.lines)
+            scenario.outputs_dropped = True
+            scenario.strobes(2, interval=START_INTERVAL, background=True)
+            scenario.outputs_dropped = False
+            if cycle >= 19:
+                scenario.lines[first_line][0:3] = [0xFF, 0xFF, 0xFF]
+            scenario.idle(START_INTERVAL + cycle)
+            scenario.feed_limit_set(0xFF, 0)
+            scenario.reset_pulse(RESET_SAMPLE, width)
+            scenario.join()
+
+            # restart, then the start
+            scenario.idle(PULSE_RESTART)
+            scenario.out_sync()
+            scenario.feed_set(0xFF, base)
+            scenario.feed_limit_set(0xFF, FEED_OPEN)
+            scenario.idle(START_FILL)
+            scenario.strobes(PULSE_STROBES, interval=START_INTERVAL)
+            scenario.drain()
+            base += 100
+    scenario.check_flags(underrun=0, overflow=0)
+    scenario.finish()
+    return scenario
+
+
+# A write of 1 to CTRL while the core domain is in reset, with ENABLE and FREQ staged during the reset
+# and a new page written before it. Nothing is applied after the release until a commit written then.
+COMMIT_HELD_PS = 2000000
+
+
+def run_commit_in_reset(taps):
+    generator = random.Random(32)
+    scenario = Scenario("commit_in_reset", taps)
+    start(scenario, short_paths(generator, longest=16.0), 0xFF, carrier_offsets(generator))
+    scenario.strobes(30)
+    scenario.drain()
+    scenario.read(STATUS, 0x2, 0xF)
+    assert scenario.model.active_page == 1
+    scenario.write_page(short_paths(generator, longest=14.0))
+
+    # core reset with the commit and the core resources refused
+    scenario.op(OP_RESET, a=RESET_CORE, b=1)
+    scenario.model.core_reset()
+    scenario.poll(STATUS, 0x4, 0x4)
+    scenario.write(CTRL, 1, error=True)
+    scenario.read(STATUS, 0x4, 0xF)
+    scenario.read(CTRL, 0x0)
+    scenario.write(CTRL, 0)
+    scenario.read(UNDERRUN, error=True)
+    scenario.write(path_address(0x200, 3, 0, 0), 0x1234, error=True)
+    scenario.read(path_address(0x200, 3, 0, 1), error=True)
+    scenario.read(path_address(0x400, 3, 0, 0), error=True)
+    scenario.set_enable(0x7B)
+    for k, word in enumerate(commit_offsets()):
+        scenario.set_freq(k, word)
+    scenario.write(CTRL, 1, error=True)
+    scenario.read(STATUS, 0x4, 0xF)
+    scenario.idle(0, 24000)
+    scenario.feed_set(0xFF, 3000)
+    scenario.idle(0, COMMIT_HELD_PS - 42000)
+    scenario.op(OP_RESET, a=RESET_CORE, b=0)
+    scenario.poll(STATUS, 0x0, 0x4)
+    scenario.read(STATUS, 0x0, 0xF)
+    scenario.out_sync()
+    scenario.idle(START_FILL)
+
+    # no commit pending after the release: page 0 active, no carrier enabled
+    scenario.strobes(10, interval=20)
+    scenario.read(STATUS, 0x0, 0xF)
+    scenario.read(CTRL, 0x0)
+    scenario.read(ENABLE, 0x7B, 0xFF)
+
+    # a commit written after the release puts page 1 live with the values staged in the reset
+    scenario.write(CTRL, 1)
+    scenario.model.request_commit()
+    scenario.read(STATUS, 0x1, 0xF)
+    scenario.strobes(2, interval=20)
+    scenario.poll(STATUS, 0x2, 0x3)
+    assert scenario.model.active_page == 1
+    scenario.strobes(38, interval=20)
+    scenario.drain()
+    for p in (0, 7, 15):
+        for field in range(3):
+            scenario.read_path(0x400, p, field)
+    scenario.check_flags(underrun=0, overflow=0, overrun=0)
+    scenario.finish()
+    return scenario
+
+
 RUNS = [run_workload, run_reset_sample, run_reset_core, run_reset_host, run_limits, run_banks, run_host, run_capture,
         run_align, run_commit_edges, run_reset_edges, run_host_race, run_reset_core_sweep, run_output_full,
         run_reset_core_tags, run_reset_core_capture, run_overrun_window_1125, run_overrun_window_1200,
         run_host_wait, run_commit_reset, run_commit_reapply, run_readonly_write,
-        run_output_start, run_output_start_slip, run_restart_pulse_taken]
+        run_output_start, run_output_start_slip, run_restart_pulse_taken, run_output_start_pulse,
+        run_commit_in_reset]
 
 
 def main():

@@ -33,4 +33,4 @@ top = "zomba_fe_tb"
 files = ["rtl/top/ahb_regs.sv", "rtl/top/bank_wrapper.sv", "rtl/top/clock_controller.sv", "rtl/top/core_regs.sv", "rtl/top/history.sv", "rtl/top/host_bridge.sv", "rtl/top/input_buffer.sv", "rtl/top/metal_revision.sv", "rtl/top/path_engine.sv", "rtl/top/regfile_wrapper.sv", "rtl/top/strobe_in.sv", "rtl/top/zomba_fe.sv", "tb/models/fakeram7_256x32.v", "tb/models/fakeregfile_32x46.v", "tb/zomba_fe_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=output_full", "+test=reset_core_sweep", "+test=reset_core_tags", "+test=reset_core_capture",
-            "+test=restart_pulse_taken"]
+            "+test=restart_pulse_taken", "+test=output_start_pulse"]

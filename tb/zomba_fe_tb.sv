@@ -36,6 +36,7 @@ module zomba_fe_tb;
   localparam logic [7:0] OP_WAIT_LIMIT  = 8'h1E;
   localparam logic [7:0] OP_ORDER_START = 8'h30;
   localparam logic [7:0] OP_ORDER_CHECK = 8'h31;
+  localparam logic [7:0] OP_RESET_PULSE = 8'h32;
 
   localparam int OPS_MAX = 2048;
   localparam int LINES_MAX = 1024;
@@ -756,6 +757,21 @@ module zomba_fe_tb;
     endcase
   endtask
 
+  // A pulse of a given width in ps, however short, on rst_core_n or rst_smp_n.
+  task automatic do_reset_pulse(input int which, input longint width_ps);
+    #0.3;
+    if (which == 0)
+      rst_core_n = 1'b0;
+    else
+      rst_smp_n = 1'b0;
+    #(width_ps / 1000.0);
+    if (which == 0)
+      rst_core_n = 1'b1;
+    else
+      rst_smp_n = 1'b1;
+    $display("reset %s pulse of %0d ps ended at %0t ps", which == 0 ? "rst_core_n" : "rst_smp_n", width_ps, $time);
+  endtask
+
   task automatic do_commit_pair(input int background, input int first_line);
     int entry;
     while (strobe_left != 0)
@@ -1228,6 +1244,7 @@ module zomba_fe_tb;
         OP_WAIT_LIMIT: wait_limit = int'(c);
         OP_ORDER_START: do_order_start();
         OP_ORDER_CHECK: do_order_check(a, int'(c));
+        OP_RESET_PULSE: do_reset_pulse(int'(a), longint'(d));
         default: begin
           fail($sformatf("unknown operation 0x%02h at %0d", code, pc));
           finish_run();
