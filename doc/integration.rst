@@ -472,7 +472,8 @@ Resets
      - core domain and the lanes, both sides of each FIFO
    * - ``rst_smp_n``
      - as ``rst_core_n``
-     - both sides of each FIFO, while the core keeps running
+     - both sides of each FIFO, and the lanes until the next start, while
+       the rest of the core keeps running
    * - ``hresetn``
      - active low, synchronous to ``hclk``
      - AHB slave, staged registers and commit request
@@ -682,4 +683,6 @@ The block expects the following of the fabric.
   The block does not wait on a domain that is held in reset, so the fabric
   needs no time-out for it.
 * Host software that follows the commit procedure of the interface document,
-  and rewrites the staged values after each ``hresetn``.
+  and rewrites the staged values after each ``hresetn``. A COMMIT written
+  while STATUS.CORE_RESET reads 1 gets ERROR, so the host commits again
+  after the release.

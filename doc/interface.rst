@@ -217,7 +217,8 @@ or ``hmastlock`` ports.
 
 A transfer gets ERROR for an unmapped address, a wrong size, a write to a
 read-only register, a write that the commit rule refuses, and an access to a
-core resource while the core domain is in reset. Reserved bits read as zero
+core resource or a write of 1 to CTRL.COMMIT while the core domain is in
+reset. Reserved bits read as zero
 and ignore writes.
 
 Register map
@@ -264,7 +265,8 @@ names the reset that sets the field.
      - 0
      - ``hresetn``, see Resets
      - COMMIT. Write 1 to request a commit. Reads 1 while the commit is
-       pending. A write of 0, or of 1 while pending, has no effect.
+       pending. A write of 0, or of 1 while pending, has no effect. A
+       write of 1 while the core domain is in reset gets ERROR.
    * - 0x008
      - STATUS
      - 0
@@ -485,7 +487,10 @@ host write to the page that has just become inactive can never be
 overwritten by a write-back. While PENDING is 1, writes to ENABLE, FREQ and
 the inactive page get ERROR, and reads are served normally. The commit waits
 as long as no strobe is accepted. A write of 1 to COMMIT while the core
-domain is in reset gets ERROR.
+domain is in reset gets ERROR and requests nothing, so nothing is applied
+after the release. The slave sees the reset as STATUS.CORE_RESET shows it: a
+COMMIT written before that bit reads 1 is taken, and stays pending across the
+reset as below.
 
 An accepted strobe captured after the ``hclk`` edge that ends the COMMIT
 write applies the commit, one captured before the write's address phase
@@ -536,7 +541,10 @@ registers reset synchronously.
      - Every input and output FIFO is emptied on both sides, with the same
        ready and valid rule. The core keeps running. Until the next start
        (see Sample streams) pops write zero without an UNDERRUN flag, and
-       lanes drop their outputs without an OVERFLOW flag.
+       lanes drop their outputs without an OVERFLOW flag. The periods under
+       way when the reset comes are dropped on every carrier, and every
+       carrier's first output after the reset is that of the start's
+       period.
      - no effect
      - all core state but the FIFOs
    * - ``hresetn``
@@ -608,6 +616,13 @@ Where requests meet
      - commit request
      - Stays pending and applies after the release. It puts live the page
        that was inactive when COMMIT was written.
+   * - ``rst_core_n`` and a COMMIT write
+     - commit request
+     - ERROR while STATUS.CORE_RESET reads 1, and nothing is requested. A
+       write taken before that is pending, as in the row above.
+   * - ``rst_smp_n`` and a period in flight
+     - lane outputs
+     - The period is dropped on every carrier, for a pulse of any length.
    * - any reset and a stream or bus transfer in flight
      - FIFOs, slave
      - As in Resets.
@@ -661,7 +676,8 @@ for debugging.
      - 1, 1
      - in
      - own clock
-     - synchronized resets of the core and sample domains
+     - synchronized resets of the core and sample domains. After a sample
+       reset the top also holds ``rst_core_n`` low (see below).
    * - ``rst_fifo_core_n``, ``rst_fifo_smp_n``
      - 1, 1
      - in
@@ -729,9 +745,12 @@ from a lane register.
 * ``hist_data`` for a path is valid exactly 10 cycles after that path's
   record, and free in every other cycle.
 * ``cfg_enable`` and ``cfg_freq`` change only at an accepted strobe, before
-  the period's first record. After a sample reset ``cfg_enable`` is held low
-  until the start. The lane processes a period when ``cfg_enable`` is 1 as
-  its ``rec_first`` record arrives.
+  the period's first record. The lane processes a period when ``cfg_enable``
+  is 1 as its ``rec_first`` record arrives.
+* After a sample reset the top holds every lane's ``rst_core_n`` low from the
+  first ``clk_core`` edge after the assertion until 3 cycles before the
+  start's ``rec_first`` record. Every lane drops the periods that it has
+  taken at that edge, and none takes a period before the start's.
 * ``stat_overflow`` pulses for one cycle for each output sample dropped on
   a full FIFO, and ``stat_clamp`` for each saturated output sample written
   into the FIFO. Both pulse 20 cycles after the period's ``rec_last``

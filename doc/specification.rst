@@ -335,7 +335,10 @@ the bank outputs, and every lane output comes from a lane register.
    * - ``rst_core_n``, ``rst_smp_n``
      - in
      - own clock
-     - synchronized resets of the core and sample domains, synchronous inputs
+     - synchronized resets of the core and sample domains, synchronous inputs.
+       After a sample reset the top also holds ``rst_core_n`` low, from the
+       first ``clk_core`` edge after the assertion until two cycles after the
+       start's pop (see Resets)
    * - ``rst_fifo_core_n``, ``rst_fifo_smp_n``
      - in
      - own clock
@@ -361,8 +364,7 @@ the bank outputs, and every lane output comes from a lane register.
      - clk_core
      - active carrier enable and frequency offset. They change at offset 3
        of an accepted strobe, while the last records of the previous period
-       may still arrive. After a sample reset ``cfg_enable`` is held low from
-       the next accepted strobe until offset 6 of the start (see Resets). The lane takes the enable and the offset only with
+       may still arrive. The lane takes the enable and the offset only with
        an accepted first record, keeps the gate open on its period flag
        until the period's last record, and drains from the last record
        taken
@@ -517,7 +519,8 @@ Register map
 AHB-Lite accesses are 32-bit words (``hsize`` = 2, aligned); any other size,
 an unmapped address or a refused write gets a two-cycle ERROR response.
 Registers are in the ``hclk`` domain unless marked core; an access to a core
-resource while the core domain is in reset gets ERROR.
+resource, or a write of 1 to CTRL.COMMIT, while the core domain is in reset
+gets ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -640,8 +643,9 @@ FIFO'). Each release reads:
 Commit
 ~~~~~~
 
-A write of 1 to COMMIT while no commit is pending sets it pending, and the
-slave takes the page that is inactive then, from its copy of STATUS.PAGE,
+A write of 1 to COMMIT while no commit is pending and the core domain is out
+of reset, as the slave's copy of STATUS.CORE_RESET shows, sets it pending, and
+the slave takes the page that is inactive then, from its copy of STATUS.PAGE,
 as the commit's page. It holds that page with the staged values while the
 commit is pending. At the next accepted strobe the commit's page becomes
 active and the staged ENABLE and FREQ values become the active
@@ -650,7 +654,11 @@ clears. A commit still pending across ``rst_core_n`` applies at the first
 accepted strobe after the release in the same way, so it puts live the page
 that the host wrote although the reset has made page 0 active. The record
 reads of that period come from the new page. Write-backs of the previous
-period that are still in flight go to the page they came from.
+period that are still in flight go to the page they came from. A write of 1
+while the core domain is in reset is refused with ERROR, since the core could
+only take it after the release. Every request that the slave passes to the
+core is refused in the same way: core registers and path words through the
+bridge, and the commit.
 
 Resets
 ------
@@ -677,10 +685,13 @@ Functional registers use synchronous resets.
        rule below; the core domain keeps running. Until the next start, pops
        write zero without an underrun flag, and lanes drop their outputs
        without an overflow flag. One register in ``clk_core``, set by the
-       sample reset and cleared by the start, holds every lane's enable low
-       from the next accepted strobe on, so the start's period is every
-       carrier's first output. A period already under way when the reset
-       comes is dropped by the lanes' FIFO resets.
+       sample reset and cleared two cycles after the start's pop, holds the
+       core logic of every lane in reset. It is set at the first
+       ``clk_core`` edge after the assertion, so every period that the
+       lanes have taken is dropped at that edge in all of them, for a pulse
+       of any length. No lane takes a period before the start's, which is
+       every carrier's first output. While the register is set each lane's
+       root clock gate is open, as in any reset of its core logic.
    * - ``hresetn``
      - Resets the AHB slave, the staging registers and the commit request.
        A commit that the core domain has already taken completes; otherwise
@@ -711,7 +722,10 @@ sample reset the flag is up within 4 ``smp_clk`` edges and 3 ``clk_core``
 cycles of the synchronized release, as early as the input FIFOs' pointers
 can show their first two samples. The start's path sum comes at least 42
 cycles after the start's strobe, so every lane is writing by then, whichever
-edge its synchronizer resolves at.
+edge its synchronizer resolves at. The lane's assertion
+``sum_meets_writable_fifo`` checks in every bench run that no path sum finds
+the write refused, except in the cycle in which a reset is asserted, so the
+lanes' own FIFO states never decide which period is written.
 
 Clocks and test
 ---------------
