@@ -756,7 +756,7 @@ CI_STEPS := bench-signoff-lane bench-signoff-top bench-signoff-lane-1200 bench-s
 	test-bench-saturate test-handoff-manifest test-skew-schedule-doc test-spare-inventory test-netlist-equivalence \
 	test-power-groups test-bench-rate test-compare-outlines test-strobe-grades \
 	mutant-proof-top_010_in_top test-mutant-proofs mutant-port-proofs test-mutant-port-proofs lane-rules-bench \
-	test-lane-rules-bench output-start-slip test-output-start-slip ci-flow
+	test-lane-rules-bench output-start-slip test-output-start-slip test-lane-sum-monitor ci-flow
 
 ci:
 	$(MAKE) -j $(CI_PARALLEL) --output-sync=target ci-steps

@@ -193,22 +193,28 @@ test-skew-schedule-doc:
 # BENCH UNDER THE SIMULATOR
 # The sign-off command runs the bench without the concurrent assertions of the RTL, so every
 # bench run, the extra runs of the top's configuration included, is repeated here in the
-# simulator, which checks them. A run passes when it exits cleanly and its last line is BENCH PASS.
+# simulator, which checks them, with tb/lane_sum_monitor.sv beside the bench. A run passes when it
+# exits cleanly, prints BENCH PASS and the monitor has checked path sums and found none refused.
 BENCH_SIM := $(BUILD)/bench_sim
 BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
+BENCH_TOPS := zomba_fe_tb lane_sum_monitor
+
+# $(1) file list, $(2) run's plusargs, $(3) log. Exits 0 on a passing run only.
+bench_monitored_run = $(call SIMULATE_DUMP_CMD,$(BENCH_TOPS),$(1)) $(2) +period_ns=$(CLK_CORE_PERIOD_NS) > $(3) 2>&1 \
+	&& grep -qx "BENCH PASS" $(3) && grep -q "^LANE SUM MONITOR: [1-9][0-9]* path sums checked in 8 lanes, 0 refused" $(3)
 
 bench-assertions:
 	rm -rf $(BENCH_SIM) && mkdir -p $(BENCH_SIM)
 	python3 scripts/bench_runs.py design.json files > $(BENCH_SIM)/files.f
 	for model in $(BENCH_MODELS); do echo $$model >> $(BENCH_SIM)/files.f; done
+	echo tb/lane_sum_monitor.sv >> $(BENCH_SIM)/files.f
 	@failed=""; \
 	for run in $$(python3 scripts/bench_runs.py design.json runs $(TOP_CONFIG) | tr ' ' ','); do \
 		name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
-		$(call SIMULATE_CMD,zomba_fe_tb,$(BENCH_SIM)/files.f) $$(echo $$run | tr ',' ' ') +period_ns=$(CLK_CORE_PERIOD_NS) \
-			> $(BENCH_SIM)/$$name.log 2>&1; status=$$?; \
-		last=$$(tail -1 $(BENCH_SIM)/$$name.log); \
-		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "bench run $$run: pass"; \
-		else echo "bench run $$run: FAIL (exit $$status, last line: $$last)"; failed="$$failed $$run"; fi; \
+		if $(call bench_monitored_run,$(BENCH_SIM)/files.f,$$(echo $$run | tr ',' ' '),$(BENCH_SIM)/$$name.log); then \
+			echo "bench run $$run: pass, $$(grep -o '[0-9]* path sums checked' $(BENCH_SIM)/$$name.log)"; \
+		else echo "bench run $$run: FAIL (last lines: $$(tail -2 $(BENCH_SIM)/$$name.log | tr '\n' ' '))"; \
+			failed="$$failed $$run"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL bench under the simulator:$$failed"; exit 1; fi; \
 	echo "PASS bench under the simulator, assertions on"
@@ -232,11 +238,25 @@ test-bench-assertions:
 	else echo "bench under the simulator failed on the planted fault, as it must: $$(grep -m1 -i 'no_read_of_written_entry\|assert' \
 		$(BENCH_SIM_BAD)/path_engine/run.log)"; fi
 
+# A copy of the top whose lanes leave reset without the hold until the start: the lanes' path sums
+# of the periods under way meet FIFOs still in reset, which the monitor must report.
+test-lane-sum-monitor:
+	@rm -rf $(BENCH_SIM_BAD)/no_hold && mkdir -p $(BENCH_SIM_BAD)/no_hold
+	@sed 's/^  assign lane_rst_core_n = .*/  assign lane_rst_core_n = lane_rst_sync_n;/' rtl/top/zomba_fe.sv > $(BENCH_SIM_BAD)/no_hold/zomba_fe.sv
+	@cmp -s rtl/top/zomba_fe.sv $(BENCH_SIM_BAD)/no_hold/zomba_fe.sv && { echo "the fault was not planted"; exit 1; } || true
+	@python3 scripts/bench_runs.py design.json files | sed 's|^rtl/top/zomba_fe.sv$$|$(BENCH_SIM_BAD)/no_hold/zomba_fe.sv|' \
+		> $(BENCH_SIM_BAD)/no_hold/files.f
+	@grep -qx "$(BENCH_SIM_BAD)/no_hold/zomba_fe.sv" $(BENCH_SIM_BAD)/no_hold/files.f || { echo "the bench's files hold no top to replace"; exit 1; }
+	@for model in $(BENCH_MODELS) tb/lane_sum_monitor.sv; do echo $$model >> $(BENCH_SIM_BAD)/no_hold/files.f; done
+	@$(call expect_failure,$(call bench_monitored_run,$(BENCH_SIM_BAD)/no_hold/files.f,+test=output_start_pulse,$(strip \
+		)$(BENCH_SIM_BAD)/no_hold/sim.log) || { grep -m2 "finds its FIFO refusing it" $(BENCH_SIM_BAD)/no_hold/sim.log; exit 1; },$(strip \
+		)$(BENCH_SIM_BAD)/no_hold/run.log,lane sum monitor,finds its FIFO refusing it)
+
 # The output FIFO of release 1.1 also sets SATURATE for a saturated sample dropped on a full
 # FIFO, so the limits run, which drops saturated samples on carrier 7, must fail on it.
 SATURATE_CASE := tests/cases/output_fifo_saturate_dropped.sv
 
-.PHONY: test-bench-saturate
+.PHONY: test-bench-saturate test-lane-sum-monitor
 test-bench-saturate:
 	@rm -rf $(BENCH_SIM_BAD)/saturate && mkdir -p $(BENCH_SIM_BAD)/saturate
 	@python3 scripts/bench_runs.py design.json files | sed 's|^rtl/lane/output_fifo.sv$$|$(SATURATE_CASE)|' \

@@ -4,18 +4,18 @@
 # sweeps short sample reset pulses across the periods under way and holds every carrier to no
 # output before the start. Both run in the simulator with tb/lane_sync_late.sv as a second top,
 # which makes lane 5's first synchronizer stage for its output FIFO's run flag take every rise one
-# clk_core edge late. Plain RTL simulation resolves every synchronizer alike, so only this shows a
-# lane that decides a period apart from the others. A run passes when it exits cleanly, prints
+# clk_core edge late, and with tb/lane_sum_monitor.sv as a third. Plain RTL simulation resolves
+# every synchronizer alike, so only this shows a lane that decides a period apart from the others. A run passes when it exits cleanly, prints
 # BENCH PASS and reports at least the late rises given with it, one for the power-up release and
 # one for each sample reset.
 .PHONY: output-start-slip test-output-start-slip
 
 OUTPUT_START_SIM := $(BUILD)/output_start
-OUTPUT_START_TOPS := zomba_fe_tb lane_sync_late
+OUTPUT_START_TOPS := zomba_fe_tb lane_sync_late lane_sum_monitor
 OUTPUT_START_RUNS := output_start_slip:21 output_start_pulse:71
 
 output_start_files = python3 scripts/bench_runs.py design.json files > $(1); \
-	for model in $(BENCH_MODELS); do echo $$model >> $(1); done; echo tb/lane_sync_late.sv >> $(1)
+	for model in $(BENCH_MODELS); do echo $$model >> $(1); done; echo tb/lane_sync_late.sv >> $(1); echo tb/lane_sum_monitor.sv >> $(1)
 
 # $(1) folder of the run, which holds files.f, $(2) the run's name, $(3) its least count of late
 # rises. Exits 0 on a passing run only.
