@@ -542,7 +542,8 @@ registers reset synchronously.
        ready and valid rule. The core keeps running. Until the next start
        (see Sample streams) pops write zero without an UNDERRUN flag, and
        lanes drop their outputs without an OVERFLOW flag. The periods under
-       way when the reset comes are dropped on every carrier, and every
+       way when the reset comes are dropped on every carrier. Apart from
+       the samples that leave before the stream stops (see below), every
        carrier's first output after the reset is that of the start's
        period.
      - no effect
@@ -622,7 +623,10 @@ Where requests meet
        write taken before that is pending, as in the row above.
    * - ``rst_smp_n`` and a period in flight
      - lane outputs
-     - The period is dropped on every carrier, for a pulse of any length.
+     - A period whose path sum has not ended at the assertion is dropped on
+       every carrier, for a pulse of any length. One whose sum has ended is
+       in the output FIFO, and may leave at the edges before the stream
+       stops.
    * - any reset and a stream or bus transfer in flight
      - FIFOs, slave
      - As in Resets.

@@ -723,9 +723,42 @@ cycles of the synchronized release, as early as the input FIFOs' pointers
 can show their first two samples. The start's path sum comes at least 42
 cycles after the start's strobe, so every lane is writing by then, whichever
 edge its synchronizer resolves at. The lane's assertion
-``sum_meets_writable_fifo`` checks in every bench run that no path sum finds
-the write refused, except in the cycle in which a reset is asserted, so the
-lanes' own FIFO states never decide which period is written.
+``sum_meets_writable_fifo`` and the bench's monitor of every lane's path sums
+(``tb/lane_sum_monitor.sv``) check in every bench run that no path sum finds
+the FIFO refusing the write or still held in reset, except in the cycle in
+which a reset is asserted, so the lanes' own FIFO states never decide which
+period is written. Which of the samples already in an output FIFO leave
+before the stream stops is still decided by each lane's first flop of the
+stop (section 'Known limits of the reset rules').
+
+Known limits of the reset rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases are outside the rules above and are not repaired in this
+release.
+
+* Each FIFO's sample side takes the assertion into its own first flop of
+  the stop, which samples the asynchronous reset. A sample whose path sum
+  ended just before a sample reset is in the output FIFO, and whether it
+  leaves before the stream stops is decided by that flop, lane by lane. At
+  an assertion near an ``smp_clk`` edge one carrier can give one sample more
+  before the gap than another. A shared first flop in the top, whose output
+  every FIFO takes at its next edge, would make the stop one decision, at
+  the cost of one more edge before ready and valid fall.
+* The slave decides a COMMIT write from its synchronized copy of
+  ``rst_core_n``, which asserts asynchronously, and the response and the
+  commit request are separate flops. A COMMIT decoded at the ``hclk`` edge
+  at which the reset is asserted can get OKAY with no request, or ERROR with
+  a request that applies after the release. A registered copy of the reset,
+  read by both, would remove it.
+* The rules hold for a reset pulse that clears every synchronizer that
+  takes it. A runt pulse that clears some of them and not others is not
+  covered, so the chip must give pulses that meet the flops' minimum clear
+  pulse width.
+* From a sample reset until the start each lane's root clock gate is open,
+  as in any reset of its core logic, so a lane draws clock power while the
+  input streams are held. The power figures are of the workload, not of
+  that state.
 
 Clocks and test
 ---------------
