@@ -89,9 +89,7 @@
       "+test=align",
       "+test=commit_edges",
       "+test=reset_edges",
-      "+test=host_race",
-      "+test=output_start_pulse",
-      "+test=commit_in_reset"
+      "+test=host_race"
     ]
   },
   "spec": "doc/specification.rst",

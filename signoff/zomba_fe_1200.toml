@@ -50,4 +50,5 @@ timescale = "1ns/1ps"
 plusargs = ["+test=output_full", "+test=reset_core_sweep", "+test=reset_core_tags", "+test=reset_core_capture",
             "+test=overrun_window_1200", "+test=host_wait", "+test=commit_reset",
             "+test=commit_reapply", "+test=readonly_write", "+test=output_start",
-            "+test=restart_pulse_taken"]
+            "+test=restart_pulse_taken", "+test=output_start_pulse",
+            "+test=commit_in_reset"]
