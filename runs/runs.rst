@@ -31,7 +31,10 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``51-release-1.3-record.rst``, ``52-release-1.3-release.rst``,
 ``53-rtl-fault-repairs.rst``, ``54-record-c0975bb-clock-roots.rst``,
 ``55-release-1.3-repaired-record.rst``,
-``56-release-1.3-repaired-release.rst``. From
+``56-release-1.3-repaired-release.rst``,
+``57-output-hold-and-commit-in-reset.rst``,
+``58-release-1.3-record-output-hold.rst``,
+``59-release-1.3-release-output-hold.rst``. From
 runs/11 on, every layout step ran at 4 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -1282,3 +1285,63 @@ at 6).
      - 0
      - 0
      - 4,986
+   * - 57
+     - 4da80ea to bc04849
+     - both
+     - RTL repairs: output_start_pulse and commit_in_reset fail on 7a8b6de's RTL and pass after, at both periods
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 58
+     - bc04849, fresh clones
+     - both
+     - record, both grades: lanes SIGNOFF PASS, tops fail the design check on 14 own bench runs; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 58
+     - 05bcc5e, bc04849's build folders
+     - lane
+     - record, 1.125 GHz: SIGNOFF PASS, 12.797 mW
+     - +18.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 4,214
+   * - 58
+     - 05bcc5e, bc04849's build folders
+     - top
+     - record, 1.125 GHz: SIGNOFF PASS, own checks pass, 267.4 mW
+     - +70.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,111
+   * - 58
+     - 05bcc5e, bc04849's build folders, GRADE=1200
+     - lane
+     - record, 1.2 GHz: SIGNOFF PASS, 11.773 mW
+     - +12.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,065
+   * - 58
+     - 05bcc5e, bc04849's build folders, GRADE=1200
+     - top
+     - record, 1.2 GHz: SIGNOFF PASS, own checks and outlines pass, 259.9 mW
+     - +24.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,339
