@@ -14,7 +14,7 @@ module ahb_regs (
   output logic          hresp,
   output logic [31:0]   hrdata,
   // synchronized resets of the other domains
-  input  logic          core_rst_hclk_n,
+  input  logic          core_rst_hclk_n,   // core reset from one register in hclk, as STATUS.CORE_RESET shows it
   input  logic          smp_rst_hclk_n,
   // host bridge
   output logic          bridge_start,

@@ -77,6 +77,7 @@ module zomba_fe (
   logic smp_rst_core_n;
   logic rst_fifo_core_n;
   logic rst_fifo_smp_n;
+  logic core_rst_hclk_async_n;
   logic core_rst_hclk_n;
   logic smp_rst_hclk_n;
 
@@ -116,8 +117,16 @@ module zomba_fe (
   zomba_reset_sync u_reset_core_host (
     .clk       (hclk_tree),
     .rst_in_n  (rst_core_n),
-    .rst_out_n (core_rst_hclk_n)
+    .rst_out_n (core_rst_hclk_async_n)
   );
+
+  // The AHB slave and the host bridge read the core reset from this one register, which takes its
+  // assertion at a single hclk edge, so that every flop of a decision on a transfer sees the reset
+  // alike. STATUS.CORE_RESET shows the same copy. A copy that goes metastable at the assertion has
+  // the rest of the hclk cycle to settle before any decision reads it.
+  always_ff @(posedge hclk_tree) begin
+    core_rst_hclk_n <= core_rst_hclk_async_n;
+  end
 
   zomba_reset_sync u_reset_sample_host (
     .clk       (hclk_tree),
