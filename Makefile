@@ -27,6 +27,7 @@ help:
 	@echo "         compare-outlines test-compare-outlines test-strobe-grades mutant-port-proofs"
 	@echo "         test-mutant-port-proofs lane-rules-bench test-lane-rules-bench"
 	@echo "         output-start-slip test-output-start-slip"
+	@echo "         commit-reset-race test-commit-reset-race"
 	@echo "         GRADE=1200 builds the 1.2 GHz grade"
 
 # PLATFORM
@@ -756,7 +757,8 @@ CI_STEPS := bench-signoff-lane bench-signoff-top bench-signoff-lane-1200 bench-s
 	test-bench-saturate test-handoff-manifest test-skew-schedule-doc test-spare-inventory test-netlist-equivalence \
 	test-power-groups test-bench-rate test-compare-outlines test-strobe-grades \
 	mutant-proof-top_010_in_top test-mutant-proofs mutant-port-proofs test-mutant-port-proofs lane-rules-bench \
-	test-lane-rules-bench output-start-slip test-output-start-slip test-lane-sum-monitor ci-flow
+	test-lane-rules-bench output-start-slip test-output-start-slip test-lane-sum-monitor commit-reset-race \
+	test-commit-reset-race ci-flow
 
 ci:
 	$(MAKE) -j $(CI_PARALLEL) --output-sync=target ci-steps
@@ -786,3 +788,4 @@ include flow/outlines.mk
 include flow/strobe_grades.mk
 include flow/mutant_attempts.mk
 include flow/output_start.mk
+include flow/commit_race.mk

@@ -42,6 +42,9 @@ OP_WAIT_LIMIT = 0x1E
 OP_ORDER_START = 0x30
 OP_ORDER_CHECK = 0x31
 OP_RESET_PULSE = 0x32
+OP_COMMIT_RACE = 0x33
+OP_RACE_CHECK = 0x34
+OP_RACE_COUNT = 0x35
 
 AHB_WRITE = 1
 AHB_NOWAIT = 2
@@ -420,6 +423,23 @@ class Scenario:
     def reset_pulse(self, which, width_ps):
         """A reset pulse of width_ps, however short, 0.3 ns after the current clk_core falling edge."""
         self.op(OP_RESET_PULSE, a=which, d=width_ps)
+
+    def commit_race(self, offset_ps):
+        """A write of 1 to CTRL with rst_core_n asserted offset_ps from the hclk edge that takes its address phase.
+
+        The reset stays asserted. The write may get OKAY or the two-cycle ERROR, and race_check
+        expects what follows from the one that came.
+        """
+        self.model.core_reset()
+        self.op(OP_COMMIT_RACE, d=offset_ps & (2 ** 64 - 1))
+
+    def race_check(self, address, okay, error, mask):
+        """A read that gives okay after the last commit race's OKAY and error after its ERROR."""
+        self.op(OP_RACE_CHECK, c=address, d=(okay << 32) | error, e=mask)
+
+    def race_count(self, least):
+        """The commit races gave at least least of each response."""
+        self.op(OP_RACE_COUNT, c=least)
 
     def reset_edge(self, which, before_ps):
         self.op(OP_RESET_EDGE, a=which, b=before_ps)
@@ -1843,9 +1863,11 @@ def run_host_wait(taps):
 
 # Core reset pulses with a commit pending. The bench drives a strobe at an edge, and the core applies a
 # commit three edges after the one that captures it (cycle 3, counted as for RESET_AT_WRITE). A reset
-# after an idle of COMMIT_RESET_EDGE cycles falls 1.6 ns after that edge at either grade, before the
-# commit's acknowledge has crossed two hclk edges, so the request is still up when the core leaves reset.
-COMMIT_RESET_EDGE = 5
+# after an idle of COMMIT_RESET_EDGE cycles falls about 0.7 ns after that edge at either grade, before
+# the hclk edge at which the commit's acknowledge enters its synchronizer. The slave's copy of the core
+# reset falls at that edge, ahead of the acknowledge, so the request is still up when the core leaves
+# reset.
+COMMIT_RESET_EDGE = 4
 CORE_PULSE_PS = 60000
 
 
@@ -2221,12 +2243,85 @@ def run_commit_in_reset(taps):
     return scenario
 
 
+# A write of 1 to CTRL with rst_core_n asserted at each of RACE_OFFSETS_PS from the hclk edge that
+# takes its address phase: across the address phase, from -2,500 ps, and the data phase, whose edge
+# at 2,500 ps decodes the write, to past that edge. Page 0 is live and no commit pending at each
+# write. The reset is held RACE_HELD_PS and released. An OKAY must leave the commit pending after
+# the release and page 1 live from the first accepted strobe; an ERROR must leave nothing pending and
+# page 0 live. Both pages hold paths that never move, and no carrier is enabled, so the outputs are
+# the same either way; a core reset then puts page 0 live again for the next write.
+RACE_OFFSETS_PS = [-2390 + 230 * i for i in range(24)]
+RACE_LEAST = 2
+
+
+def race_held_ps(i):
+    return 60000 + 20000 * (i * 7 % 9)
+
+
+def run_commit_reset_race(taps):
+    generator = random.Random(33)
+    scenario = Scenario("commit_reset_race", taps)
+    start(scenario, short_paths(generator, longest=16.0), 0xFF, carrier_offsets(generator))
+    scenario.strobes(30)
+    scenario.drain()
+    scenario.read(STATUS, 0x2, 0xF)
+
+    # both pages still, no carrier staged, page 0 live
+    def still_paths():
+        return [Path(delay_word(2.5 + 1.1 * p), 0, 20000 - 1000 * p, generator.randrange(1 << 28), 0)
+                for p in range(PATHS)]
+    assert scenario.model.active_page == 1
+    scenario.write_page(still_paths())
+    core_pulse(scenario, 3000, pending=False)
+    assert scenario.model.active_page == 0
+    scenario.write_page(still_paths())
+    scenario.set_enable(0x00)
+    scenario.strobes(10, interval=20)
+
+    base = 6000
+    for i, offset in enumerate(RACE_OFFSETS_PS):
+        scenario.commit_race(offset)
+        scenario.idle(0, 24000)
+        scenario.feed_set(0xFF, base)
+        scenario.idle(0, race_held_ps(i) - 42000)
+        scenario.op(OP_RESET, a=RESET_CORE, b=0)
+        scenario.poll(STATUS, 0x0, 0x4)
+        scenario.race_check(STATUS, okay=0x1, error=0x0, mask=0xF)
+        scenario.out_sync()
+        scenario.idle(START_FILL)
+        scenario.strobes(1, interval=20)
+        scenario.idle(60)
+        scenario.race_check(STATUS, okay=0x2, error=0x0, mask=0xF)
+        core_pulse(scenario, base + 500, pending=False)
+        base += 1000
+    scenario.race_count(RACE_LEAST)
+
+    # a commit written now puts page 1 live with every carrier
+    scenario.set_enable(0xFF)
+    for k, word in enumerate(commit_offsets()):
+        scenario.set_freq(k, word)
+    scenario.write(CTRL, 1)
+    scenario.model.request_commit()
+    scenario.read(STATUS, 0x1, 0xF)
+    scenario.strobes(2, interval=20)
+    scenario.poll(STATUS, 0x2, 0x3)
+    assert scenario.model.active_page == 1
+    scenario.strobes(38, interval=20)
+    scenario.drain()
+    for p in (0, 7, 15):
+        for field in range(3):
+            scenario.read_path(0x400, p, field)
+    scenario.check_flags(underrun=0, overflow=0, overrun=0)
+    scenario.finish()
+    return scenario
+
+
 RUNS = [run_workload, run_reset_sample, run_reset_core, run_reset_host, run_limits, run_banks, run_host, run_capture,
         run_align, run_commit_edges, run_reset_edges, run_host_race, run_reset_core_sweep, run_output_full,
         run_reset_core_tags, run_reset_core_capture, run_overrun_window_1125, run_overrun_window_1200,
         run_host_wait, run_commit_reset, run_commit_reapply, run_readonly_write,
         run_output_start, run_output_start_slip, run_restart_pulse_taken, run_output_start_pulse,
-        run_commit_in_reset]
+        run_commit_in_reset, run_commit_reset_race]
 
 
 def main():

@@ -51,4 +51,4 @@ plusargs = ["+test=output_full", "+test=reset_core_sweep", "+test=reset_core_tag
             "+test=overrun_window_1200", "+test=host_wait", "+test=commit_reset",
             "+test=commit_reapply", "+test=readonly_write", "+test=output_start",
             "+test=restart_pulse_taken", "+test=output_start_pulse",
-            "+test=commit_in_reset"]
+            "+test=commit_in_reset", "+test=commit_reset_race"]

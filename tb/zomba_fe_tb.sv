@@ -37,6 +37,9 @@ module zomba_fe_tb;
   localparam logic [7:0] OP_ORDER_START = 8'h30;
   localparam logic [7:0] OP_ORDER_CHECK = 8'h31;
   localparam logic [7:0] OP_RESET_PULSE = 8'h32;
+  localparam logic [7:0] OP_COMMIT_RACE = 8'h33;
+  localparam logic [7:0] OP_RACE_CHECK  = 8'h34;
+  localparam logic [7:0] OP_RACE_COUNT  = 8'h35;
 
   localparam int OPS_MAX = 2048;
   localparam int LINES_MAX = 1024;
@@ -557,6 +560,7 @@ module zomba_fe_tb;
   logic [2:0]  queue_size [QUEUE_MAX];
   logic        queue_error [QUEUE_MAX];
   logic        queue_check [QUEUE_MAX];
+  logic        queue_either [QUEUE_MAX];   // OKAY or the two-cycle ERROR
   logic [31:0] queue_rdata [QUEUE_MAX];
   int          queue_limit [QUEUE_MAX];
   logic        queue_resp [QUEUE_MAX];
@@ -580,7 +584,10 @@ module zomba_fe_tb;
     queue_rdata[entry] = hrdata;
     queue_resp[entry] = hresp;
     checks++;
-    if (queue_error[entry]) begin
+    if (queue_either[entry]) begin
+      if (hresp && !error_first)
+        fail($sformatf("AHB write 0x%03h: a one-cycle ERROR response", queue_address[entry]));
+    end else if (queue_error[entry]) begin
       if (!hresp || !error_first)
         fail($sformatf("AHB %s 0x%03h: expected a two-cycle ERROR response", queue_write[entry] ? "write" : "read",
                        queue_address[entry]));
@@ -667,6 +674,7 @@ module zomba_fe_tb;
     queue_size[entry] = size;
     queue_error[entry] = error;
     queue_check[entry] = check;
+    queue_either[entry] = 1'b0;
     queue_limit[entry] = wait_limit;
     queue_tail++;
     return entry;
@@ -770,6 +778,63 @@ module zomba_fe_tb;
     else
       rst_smp_n = 1'b1;
     $display("reset %s pulse of %0d ps ended at %0t ps", which == 0 ? "rst_core_n" : "rst_smp_n", width_ps, $time);
+  endtask
+
+  // COMMIT RACE
+  // A write of 1 to CTRL with rst_core_n asserted offset_ps from the hclk edge that takes its
+  // address phase (negative: in the address phase, up to one hclk period past it: in the data
+  // phase, whose last edge decodes the write). The reset stays asserted; the response may be OKAY
+  // or the two-cycle ERROR, and later checks expect what follows from the one that came.
+  int race_outcome = -1;   // 1 OKAY, 0 ERROR, -1 none yet
+  int race_okay = 0;
+  int race_error = 0;
+
+  task automatic do_commit_race(input longint offset_ps);
+    int entry;
+    realtime edge_address;
+    wait_queue();
+    @(posedge hclk);
+    #0.1;
+    // The master puts the address phase out at the next hclk edge, and the slave takes it at the one after.
+    edge_address = $realtime - 0.1 + 5.0;
+    entry = push_transfer(1'b1, CTRL_ADDRESS[11:0], 32'h1, 32'h0, 3'd2, 1'b0, 1'b0);
+    queue_either[entry] = 1'b1;
+    #(edge_address + offset_ps / 1000.0 - $realtime);
+    rst_core_n = 1'b0;
+    wait_queue();
+    race_outcome = queue_resp[entry] ? 0 : 1;
+    if (race_outcome == 1)
+      race_okay++;
+    else
+      race_error++;
+    $display("commit race: rst_core_n at %0d ps from the address edge, %s", offset_ps,
+             race_outcome == 1 ? "OKAY" : "ERROR");
+  endtask
+
+  // A read whose expected value follows from the last race's response: value_okay after an OKAY,
+  // value_error after an ERROR.
+  task automatic do_race_check(input logic [11:0] address, input logic [31:0] value_okay,
+                               input logic [31:0] value_error, input logic [31:0] mask);
+    int entry;
+    logic [31:0] value;
+    if (race_outcome < 0) begin
+      fail("race check with no commit race before it");
+      return;
+    end
+    value = race_outcome == 1 ? value_okay : value_error;
+    entry = push_transfer(1'b0, address, value, mask, 3'd2, 1'b0, 1'b0);
+    wait_queue();
+    checks++;
+    if ((queue_rdata[entry] & mask) !== (value & mask))
+      fail($sformatf("after the commit race's %s: 0x%03h read 0x%08h, expected 0x%08h under mask 0x%08h",
+                     race_outcome == 1 ? "OKAY" : "ERROR", address, queue_rdata[entry], value, mask));
+  endtask
+
+  task automatic do_race_count(input int least);
+    checks++;
+    $display("commit races: %0d OKAY, %0d ERROR", race_okay, race_error);
+    if (race_okay < least || race_error < least)
+      fail($sformatf("commit races gave %0d OKAY and %0d ERROR, fewer than %0d of one", race_okay, race_error, least));
   endtask
 
   task automatic do_commit_pair(input int background, input int first_line);
@@ -1245,6 +1310,9 @@ module zomba_fe_tb;
         OP_ORDER_START: do_order_start();
         OP_ORDER_CHECK: do_order_check(a, int'(c));
         OP_RESET_PULSE: do_reset_pulse(int'(a), longint'(d));
+        OP_COMMIT_RACE: do_commit_race(longint'($signed(d)));
+        OP_RACE_CHECK: do_race_check(c[11:0], d[63:32], d[31:0], e[31:0]);
+        OP_RACE_COUNT: do_race_count(int'(c));
         default: begin
           fail($sformatf("unknown operation 0x%02h at %0d", code, pc));
           finish_run();
