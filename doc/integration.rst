@@ -683,6 +683,7 @@ The block expects the following of the fabric.
   The block does not wait on a domain that is held in reset, so the fabric
   needs no time-out for it.
 * Host software that follows the commit procedure of the interface document,
-  and rewrites the staged values after each ``hresetn``. A COMMIT written
-  while STATUS.CORE_RESET reads 1 gets ERROR, so the host commits again
-  after the release.
+  and rewrites the staged values after each ``hresetn``. A COMMIT write
+  that gets ERROR in a core reset has requested nothing, so the host commits
+  again after the release; one that gets OKAY stays pending and applies at
+  the first accepted strobe after it.

@@ -287,7 +287,7 @@ names the reset that sets the field.
      - R
      - 0
      -
-     - CORE_RESET, core domain in reset, as seen in ``hclk``
+     - CORE_RESET, core domain in reset, as the slave sees it (see Commit)
    * -
      -
      - 3
@@ -486,11 +486,15 @@ write-back of the previous period has been written to its own page, so a
 host write to the page that has just become inactive can never be
 overwritten by a write-back. While PENDING is 1, writes to ENABLE, FREQ and
 the inactive page get ERROR, and reads are served normally. The commit waits
-as long as no strobe is accepted. A write of 1 to COMMIT while the core
-domain is in reset gets ERROR and requests nothing, so nothing is applied
-after the release. The slave sees the reset as STATUS.CORE_RESET shows it: a
-COMMIT written before that bit reads 1 is taken, and stays pending across the
-reset as below.
+as long as no strobe is accepted. The slave sees the core reset as
+STATUS.CORE_RESET shows it, from one register in ``hclk`` that falls at the
+first ``hclk`` edge after ``rst_core_n`` is asserted (the second if it
+resolves late) and rises at the third edge after the release (the fourth if
+the synchronizer resolves late). A COMMIT write is decided at the ``hclk``
+edge after the one that takes its address phase. If that register reads the
+core out of reset there, the write gets OKAY, is pending, and stays pending across the reset
+as below. Otherwise it gets the two-cycle ERROR and requests nothing, so
+nothing is applied after the release. A write gets exactly one of the two.
 
 An accepted strobe captured after the ``hclk`` edge that ends the COMMIT
 write applies the commit, one captured before the write's address phase
@@ -619,8 +623,11 @@ Where requests meet
        that was inactive when COMMIT was written.
    * - ``rst_core_n`` and a COMMIT write
      - commit request
-     - ERROR while STATUS.CORE_RESET reads 1, and nothing is requested. A
-       write taken before that is pending, as in the row above.
+     - Decided at the ``hclk`` edge after the one that takes the write's
+       address phase, from the register that STATUS.CORE_RESET shows: OKAY
+       and pending, as in the row above, if it reads the core out of reset
+       at that edge; else the two-cycle ERROR, and nothing is requested
+       (see Commit).
    * - ``rst_smp_n`` and a period in flight
      - lane outputs
      - A period whose path sum has not ended at the assertion is dropped on

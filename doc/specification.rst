@@ -643,10 +643,16 @@ FIFO'). Each release reads:
 Commit
 ~~~~~~
 
-A write of 1 to COMMIT while no commit is pending and the core domain is out
-of reset, as the slave's copy of STATUS.CORE_RESET shows, sets it pending, and
-the slave takes the page that is inactive then, from its copy of STATUS.PAGE,
-as the commit's page. It holds that page with the staged values while the
+The host side reads the core reset from one register in ``hclk``, behind
+the reset synchronizer of ``rst_core_n`` in ``hclk``, which takes the
+synchronizer's asynchronous assertion at a single edge. The AHB slave's
+decisions, its synchronizers of the commit handshake, the host bridge and
+STATUS.CORE_RESET all read that register, so every flop that decides one
+transfer, the response and the request alike, sees the reset at the same
+edge. A write of 1 to COMMIT while no commit is pending, decoded at an edge
+at which that register reads the core out of reset, gets OKAY and sets the
+commit pending, and the slave takes the page that is inactive then, from its
+copy of STATUS.PAGE, as the commit's page. It holds that page with the staged values while the
 commit is pending. At the next accepted strobe the commit's page becomes
 active and the staged ENABLE and FREQ values become the active
 configuration for that period and every later one, then the pending bit
@@ -655,10 +661,11 @@ accepted strobe after the release in the same way, so it puts live the page
 that the host wrote although the reset has made page 0 active. The record
 reads of that period come from the new page. Write-backs of the previous
 period that are still in flight go to the page they came from. A write of 1
-while the core domain is in reset is refused with ERROR, since the core could
-only take it after the release. Every request that the slave passes to the
-core is refused in the same way: core registers and path words through the
-bridge, and the commit.
+decoded while that register reads the core in reset is refused with the
+two-cycle ERROR and requests nothing, since the core could only take it after
+the release. Every request that the slave passes to the core is refused in
+the same way: core registers and path words through the bridge, and the
+commit.
 
 Resets
 ------
@@ -745,12 +752,6 @@ release.
   before the gap than another. A shared first flop in the top, whose output
   every FIFO takes at its next edge, would make the stop one decision, at
   the cost of one more edge before ready and valid fall.
-* The slave decides a COMMIT write from its synchronized copy of
-  ``rst_core_n``, which asserts asynchronously, and the response and the
-  commit request are separate flops. A COMMIT decoded at the ``hclk`` edge
-  at which the reset is asserted can get OKAY with no request, or ERROR with
-  a request that applies after the release. A registered copy of the reset,
-  read by both, would remove it.
 * The rules hold for a reset pulse that clears every synchronizer that
   takes it. A runt pulse that clears some of them and not others is not
   covered, so the chip must give pulses that meet the flops' minimum clear
