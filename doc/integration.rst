@@ -465,18 +465,32 @@ Resets
 
    * - Reset
      - Kind
+     - Shortest pulse
      - Effect
    * - ``rst_core_n``
      - active low, asserted asynchronously, released through two-flop
        synchronizers
+     - 322 ps
      - core domain and the lanes, both sides of each FIFO
    * - ``rst_smp_n``
      - as ``rst_core_n``
+     - 322 ps
      - both sides of each FIFO, and the lanes until the next start, while
        the rest of the core keeps running
    * - ``hresetn``
      - active low, synchronous to ``hclk``
+     - held low over one rising ``hclk`` edge
      - AHB slave, staged registers and commit request
+
+The shortest pulse of ``rst_core_n`` and ``rst_smp_n`` is the whole
+picosecond above the library's largest minimum pulse width on the clear pin
+(RESETN) of the reset synchronizers' flops, DFFASRHQNx1_ASAP7_75t_L, the only
+flops that take the raw resets. That width grows with the transition at the
+pin: 28 to 33 ps at the slow corner at transitions of 20 ps and less, and
+321.0 ps at every corner at the 320 ps transition that sign-off holds every
+pin to. Such a pulse clears every one of those flops, and the interface's
+rules hold for it. A shorter pulse may clear some synchronizers and not
+others.
 
 No order is needed between the three. Each can be asserted alone at any time
 and has the effect given in the interface document, section 'Resets'. The

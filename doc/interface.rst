@@ -563,7 +563,7 @@ registers reset synchronously.
   and no port takes or gives a sample while the FIFO behind it is in reset.
   A sample waiting in an output register is lost when valid falls, and the
   stream resumes with the first sample written after the release. A reset
-  pulse of any length has this whole effect.
+  pulse of at least 322 ps has this whole effect.
 * The first transfer after a release works: the first stream cycle with
   ready high takes a sample, the first bus transfer after ``hresetn`` rises
   is taken, and the first core access after STATUS.CORE_RESET falls is
@@ -631,7 +631,7 @@ Where requests meet
    * - ``rst_smp_n`` and a period in flight
      - lane outputs
      - A period whose path sum has not ended at the assertion is dropped on
-       every carrier, for a pulse of any length. One whose sum has ended is
+       every carrier, for any legal pulse. One whose sum has ended is
        in the output FIFO, and may leave at the edges before the stream
        stops.
    * - any reset and a stream or bus transfer in flight

@@ -695,8 +695,8 @@ Functional registers use synchronous resets.
        sample reset and cleared two cycles after the start's pop, holds the
        core logic of every lane in reset. It is set at the first
        ``clk_core`` edge after the assertion, so every period that the
-       lanes have taken is dropped at that edge in all of them, for a pulse
-       of any length. No lane takes a period before the start's, which is
+       lanes have taken is dropped at that edge in all of them, for any
+       legal pulse. No lane takes a period before the start's, which is
        every carrier's first output. While the register is set each lane's
        root clock gate is open, as in any reset of its core logic.
    * - ``hresetn``
@@ -721,7 +721,11 @@ that the stream stops first and the FIFO is emptied after it:
   after the raw release.
 
 No port therefore takes or gives a sample while the FIFO behind it is in
-reset, and a reset pulse of any length empties both sides of every FIFO.
+reset, and any legal reset pulse empties both sides of every FIFO. A legal
+pulse of ``rst_core_n`` or ``rst_smp_n`` is one no shorter than the shortest
+pulse that the interface gives in 'Resets', which clears every flop of every
+reset synchronizer that takes it (the integration notes, 'Resets', give its
+source in the library).
 
 Each lane still brings its output FIFO's run flag into ``clk_core`` through
 a synchronizer of its own, and writes no sum before that flag is up. After a
@@ -752,10 +756,6 @@ release.
   before the gap than another. A shared first flop in the top, whose output
   every FIFO takes at its next edge, would make the stop one decision, at
   the cost of one more edge before ready and valid fall.
-* The rules hold for a reset pulse that clears every synchronizer that
-  takes it. A runt pulse that clears some of them and not others is not
-  covered, so the chip must give pulses that meet the flops' minimum clear
-  pulse width.
 * From a sample reset until the start each lane's root clock gate is open,
   as in any reset of its core logic, so a lane draws clock power while the
   input streams are held. The power figures are of the workload, not of
