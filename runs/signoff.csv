@@ -1,36 +1,36 @@
 name,figure,value
 zomba_fe,bench_cycles,12535
 zomba_fe,bench_msps,61.44
-zomba_fe,cell_area_um2,5111.34
+zomba_fe,cell_area_um2,5022.49
 zomba_fe,core_area_um2,150907
 zomba_fe,die_area_um2,152791
 zomba_fe,excepted_endpoints,1622
 zomba_fe,exceptions,21
-zomba_fe,hold_slack_ns,0.009151
+zomba_fe,hold_slack_ns,0.009654
 zomba_fe,max_delays_ns,0.888
-zomba_fe,own_power_mw,11.9437
+zomba_fe,own_power_mw,11.8117
 zomba_fe,period_ns,0.8889
-zomba_fe,power_mw,267.376
-zomba_fe,setup_slack_ns,0.069996
-zomba_fe,synth_cells,19385
-zomba_fe,timed_endpoints,30898
-zomba_fe,wire_length_um,487654
+zomba_fe,power_mw,267.237
+zomba_fe,setup_slack_ns,0.05354
+zomba_fe,synth_cells,19683
+zomba_fe,timed_endpoints,30902
+zomba_fe,wire_length_um,480438
 zomba_fe_1200,bench_cycles,13363
 zomba_fe_1200,bench_msps,61.44
-zomba_fe_1200,cell_area_um2,5339.25
+zomba_fe_1200,cell_area_um2,5157.63
 zomba_fe_1200,core_area_um2,150907
 zomba_fe_1200,die_area_um2,152791
 zomba_fe_1200,excepted_endpoints,1622
 zomba_fe_1200,exceptions,21
-zomba_fe_1200,hold_slack_ns,0.009461
+zomba_fe_1200,hold_slack_ns,0.009069
 zomba_fe_1200,max_delays_ns,0.833
-zomba_fe_1200,own_power_mw,12.5408
+zomba_fe_1200,own_power_mw,12.3864
 zomba_fe_1200,period_ns,0.83333
-zomba_fe_1200,power_mw,259.851
-zomba_fe_1200,setup_slack_ns,0.024429
-zomba_fe_1200,synth_cells,19477
-zomba_fe_1200,timed_endpoints,30898
-zomba_fe_1200,wire_length_um,488250
+zomba_fe_1200,power_mw,259.712
+zomba_fe_1200,setup_slack_ns,0.054861
+zomba_fe_1200,synth_cells,19456
+zomba_fe_1200,timed_endpoints,30902
+zomba_fe_1200,wire_length_um,485765
 zomba_fe_rev1,bench_cycles,12535
 zomba_fe_rev1,bench_msps,61.44
 zomba_fe_rev1,cell_area_um2,5036.73
