@@ -35,9 +35,9 @@ TOP_UNITS = [
     ("Input buffers", [r"gen_carrier\[\d\]\.u_input_buffer\."]),
     ("History address and write data", [r"gen_carrier\[\d\]\.u_history\."]),
     ("Path engine", [r"u_path_engine\."]),
-    ("Host bridge and registers", [r"u_ahb_regs\.", r"u_host_bridge\.", r"u_core_regs\."]),
+    ("Host bridge and registers", [r"u_ahb_regs\.", r"u_host_bridge\.", r"u_core_regs\.", r"core_rst_hclk_n\$"]),
     ("Clock controllers, resets, strobe", [r"u_clock_(core|sample|host)\.", r"u_reset_", r"gen_lane_reset\[",
-                                           r"u_strobe_in\."]),
+                                           r"outputs_held\$", r"u_strobe_in\."]),
     ("Spare cells", [r"spare_"]),
     ("Scan lockup", [r"scan_lockup_"]),
 ]
