@@ -34,7 +34,9 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``56-release-1.3-repaired-release.rst``,
 ``57-output-hold-and-commit-in-reset.rst``,
 ``58-release-1.3-record-output-hold.rst``,
-``59-release-1.3-release-output-hold.rst``. From
+``59-release-1.3-release-output-hold.rst``,
+``60-commit-race-at-core-reset.rst``,
+``61-release-1.3-record-commit-decision.rst``. From
 runs/11 on, every layout step ran at 4 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -1345,3 +1347,53 @@ at 6).
      - 0
      - 0
      - 5,339
+   * - 60
+     - d197558 to a6707bd
+     - top
+     - RTL repair: commit_reset_race with the request flops one hclk edge late fails on 4881011's RTL (22 checks) and passes after, at both periods
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 61
+     - a6707bd, runs/58's build folders
+     - lane
+     - record, 1.125 GHz: SIGNOFF PASS, layout of runs/58 kept, 12.797 mW
+     - +18.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 4,214
+   * - 61
+     - a6707bd, runs/58's build folders
+     - top
+     - record, 1.125 GHz: SIGNOFF PASS, own checks pass, 267.2 mW
+     - +53.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,022
+   * - 61
+     - a6707bd, runs/58's build folders, GRADE=1200
+     - lane
+     - record, 1.2 GHz: SIGNOFF PASS, layout of runs/58 kept, 11.773 mW
+     - +12.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,065
+   * - 61
+     - a6707bd, runs/58's build folders, GRADE=1200
+     - top
+     - record, 1.2 GHz: SIGNOFF PASS, own checks and outlines pass, 259.7 mW
+     - +54.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 5,158
