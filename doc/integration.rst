@@ -10,10 +10,11 @@ ports are on the north edge. The block contains eight copies of the hardened
 lane (``zomba_lane``), 32 history SRAMs and 3 path-state register files.
 
 These notes give what the chip team needs to place, supply, clock, time and
-test the block. The static drop and the memory clock offsets come from the
-record run of release 1.2 on a clean checkout of commit 3b8b777 (runs/39), and
-every other figure of the built layout from the ``make signoff`` run on a
-clean checkout of commit 464a012 (runs/12). The ports and registers are specified in the interface
+test the block. The static drop, the clock insertion and the memory clock
+offsets come from the record runs of release 1.3 at both grades (runs/61,
+commit a6707bd), and every other figure of the built layout that names no
+run from the ``make signoff`` run on a clean checkout of commit 464a012
+(runs/12). The ports and registers are specified in the interface
 document, and the arithmetic and the timing inside a sample period in the
 specification.
 
@@ -172,30 +173,35 @@ own supply pins.
 
    * - Level
      - Limit
-     - Measured
+     - Measured, 1.125 GHz
+     - Measured, 1.2 GHz
      - Fed from
    * - ``zomba_fe``
      - 2.0%
+     - 1.03%
      - 1.02%
      - the M7 straps
    * - ``zomba_lane``
      - 1.0%
-     - 0.40%
+     - 0.39%
+     - 0.42%
      - its M6 straps
    * - block
      - 3.0%
      - 1.42%
+     - 1.44%
      -
 
 The two limits take the whole 3%, so by plan nothing of it is set aside for
-the chip's grid. As built, 1.58% of the 3% is unused, and that is the
-most that the chip's grid may drop at the M7 straps if the 3% is to hold for
-the block's cells. The analysis is static, at 268 mW in the sign-off
-workload, with the memory clocks gated by their enables. It counts 2.0 mW for
-each history SRAM and 1.0 mW for each register file (67 mW for the 35
-memories), which are assumed figures. The measured figures are those of the
-record run of release 1.2 (runs/39); release 1.1.1 measured 1.34% and 0.30%
-at 312 mW.
+the chip's grid. As built, 1.56% of the 3% is unused at either grade, and
+that is the most that the chip's grid may drop at the M7 straps if the 3% is
+to hold for the block's cells. The analysis is static, at 267.2 mW
+(1.125 GHz) and 259.7 mW (1.2 GHz) in the sign-off workload, with the memory
+clocks gated by their enables. It counts the memories' power from their
+abstract models, with a fixed 2.0 mW for each history SRAM and 1.0 mW for
+each register file added, which is an estimate (power document, section
+'Estimates'). The measured figures are those of
+the record runs of release 1.3 (runs/61).
 
 Clocks
 ------
@@ -241,7 +247,7 @@ Insertion
 The port budgets count from the mean arrival of the port's clock at the top's
 own registers, not from the clock pin. The table gives the ``clk_core``
 mean, measured from the clock pin in the flat clock sessions of the record
-runs of release 1.3 with the 5% derates (runs/55), and the latest
+runs of release 1.3 with the 5% derates (runs/61), and the latest
 ``clk_core`` sink across the hierarchy. The clock tree stage delays the
 ``smp_clk`` and ``hclk`` roots until their registers arrive with those of
 ``clk_core`` (within 10 ps at placement), and ``scan_clk`` reaches the
@@ -256,19 +262,19 @@ follow the ``clk_core`` mean; they were not measured for release 1.3.
      - At FF
      - Latest ``clk_core`` sink (at most 595 ps at SS)
    * - 1.125 GHz
-     - 476 ps
-     - 288 ps
-     - 496.2 ps at SS, 308.0 ps at FF
+     - 446 ps
+     - 272 ps
+     - 483.8 ps at SS, 299.9 ps at FF
    * - 1.2 GHz
-     - 529 ps
-     - 327 ps
-     - 547.6 ps at SS, 346.6 ps at FF
+     - 460 ps
+     - 283 ps
+     - 499.0 ps at SS, 312.8 ps at FF
 
 Every register on a port path lies within 5% of the period of that mean
 (44 ps for ``clk_core``, 42 ps in the 1.2 GHz grade, 203 ps for ``smp_clk``,
 125 ps for ``hclk``), and the block was closed with that spread. The sign-off
 command's clocks check holds every port register to it at both grades
-(runs/55).
+(runs/61).
 
 The chip's tree should clock the registers that talk to the block at the
 block's mean arrival. Skew from that point comes out of the chip's side of
@@ -305,14 +311,20 @@ enabled by the memory's enable.
      - Sinks
      - Planned at SS
      - Planned at FF
-     - Built at SS
-     - Built at FF
-   * - MACRO_EARLY
+     - Built at SS (runs/61)
+     - Built at FF (runs/61)
+   * - MACRO_EARLY, 1.125 GHz
      - the 38 memory clock pins
      - -70 ps
      - -47 ps
-     - -84.8 to -72.7 ps
-     - -59.0 to -45.2 ps
+     - -79.3 to -69.8 ps
+     - -46.9 to -37.8 ps
+   * - MACRO_EARLY, 1.2 GHz
+     - the 38 memory clock pins
+     - -70 ps
+     - -47 ps
+     - -84.1 to -74.8 ps
+     - -54.9 to -44.6 ps
 
 The offset is the latency of a memory clock pin less the mean latency of the
 registers that exchange data with it, and it must be built within 20 ps of

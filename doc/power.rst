@@ -5,12 +5,11 @@ Release 1.3
 -----------
 
 Release 1.3 has two grades, measured at TT in the bench's workload by the
-sign-off command's power check on the layouts of the record runs (runs/55,
-commit 306b9a3). The tables by group, unit and block below and in
+sign-off command's power check on the layouts of the record runs (runs/61,
+commit a6707bd). The tables by group, unit and block below and in
 ``doc/power_tables_1125.rst`` and ``doc/power_tables_1200.rst`` were
-written by ``make power-signoff power-groups`` on the layouts of runs/51
-(commit b088466), before the RTL's repairs, and were not made again for
-runs/55. The memories' figures, and so the chip's, are estimates from their
+written by ``make power-signoff power-groups POWER_RUN=runs/61`` on the same
+layouts. The memories' figures, and so the chip's, are estimates from their
 abstract models.
 
 .. list-table::
@@ -22,67 +21,67 @@ abstract models.
      - 1.2 GHz
      - Goal
    * - Lane
-     - 12.740 mW
+     - 12.797 mW
      - at most 13.0 mW
-     - 11.739 mW
+     - 11.773 mW
      - at most 12.87 mW
    * - Chip (estimate)
-     - 267.07 mW
+     - 267.24 mW
      - at most 280 mW
-     - 259.29 mW
+     - 259.71 mW
      - at most 268.9 mW
    * - The top's own cells
-     - 12.08 mW
+     - 11.81 mW
      - at most 13.0 mW
-     - 12.24 mW
+     - 12.39 mW
      - at most 12.85 mW
    * - Lanes and the top's own cells
-     - 114.00 mW
+     - 114.19 mW
      - at most 117 mW
-     - 106.15 mW
+     - 106.57 mW
      -
 
-.. list-table:: The top by group, mW, on the layouts of runs/51
+.. list-table:: The top by group, mW, on the layouts of runs/61
    :header-rows: 1
 
    * - Group
      - 1.125 GHz
      - 1.2 GHz
    * - Clock tree buffers and inverters
-     - 3.351 (405 cells)
-     - 4.135 (494 cells)
+     - 3.347 (421 cells)
+     - 3.589 (394 cells)
    * - Clock gates
-     - 0.608
-     - 0.592
+     - 0.610
+     - 0.622
    * - Register clock pins
-     - 3.471
-     - 3.679
+     - 3.485
+     - 3.687
    * - Registers, data
-     - 0.811
-     - 0.814
+     - 0.812
+     - 0.816
    * - Combinational logic
-     - 3.540
-     - 3.443
+     - 3.510
+     - 3.614
    * - History banks (estimate)
-     - 138.785
-     - 138.875
+     - 138.793
+     - 138.871
    * - Path-state register files (estimate)
-     - 14.262
-     - 14.275
+     - 14.259
+     - 14.271
    * - Lanes, eight copies of the lane's run
-     - 102.362
-     - 93.917
+     - 102.374
+     - 94.184
 
-In runs/51 the 1.125 GHz lane was release 1.2's, and the top's own cells
-drew 0.61 mW less than in release 1.2, on a layout with the clock roots
-placed, 0.9 points less of hold buffers and 38 ps less insertion (runs/47);
-the groups of the two layouts were not compared. In runs/55 the 1.125 GHz
-lane, synthesized again on the workload of the repaired top, draws
-0.055 mW less than release 1.2's. At 1.2 GHz the lane's power falls by 1.06 mW with the
-lifted synthesis bar, while the top's clock tree grows: 494 cells (461 tree
-buffers) against 405 (378), and 4.14 mW against 3.35 mW, of which the
-faster clock explains 0.22 mW. What built the extra 83 tree buffers was not
-traced; the top's own cells drew 12.00 mW in runs/45 with the earlier pins.
+Both lanes are the layouts of runs/58, which runs/61 kept. The 1.125 GHz
+lane, synthesized on the workload of the top that holds every lane in reset
+from a sample reset to the start, draws 12.797 mW against release 1.2's
+12.795 mW (runs/39). At 1.2 GHz the lane's power falls by 1.02 mW with the
+lifted synthesis bar.
+The top's clock tree has 394 cells at 1.2 GHz against 421 at 1.125 GHz and
+draws 3.59 mW against 3.35 mW, which the faster clock explains (3.35 mW x
+1.2 / 1.125 = 3.57 mW). The 83 more tree buffers of the grade's top in
+runs/51 (494 cells, 4.14 mW) are not in runs/61's layout; their cause was
+not traced.
 
 Release 1.2
 -----------

@@ -1,4 +1,4 @@
-Power by group and unit, runs/51. Written by ``scripts/power_groups.py``.
+Power by group and unit, runs/61. Written by ``scripts/power_groups.py``.
 
 Lane by group
 ~~~~~~~~~~~~~
@@ -14,46 +14,46 @@ Lane by group
      - Total (mW)
      - Share
    * - Clock tree buffers and inverters
-     - 221
-     - 0.468
-     - 1.030
+     - 222
+     - 0.514
+     - 1.073
      - 0.000
-     - 1.498
-     - 11.7%
+     - 1.588
+     - 12.4%
    * - Clock gates
      - 27
-     - 0.096
-     - 0.147
+     - 0.088
+     - 0.116
      - 0.000
-     - 0.242
-     - 1.9%
+     - 0.203
+     - 1.6%
    * - Register clock pins
      - 
-     - 3.250
+     - 3.285
      - 0.000
      - 0.000
-     - 3.250
-     - 25.4%
+     - 3.285
+     - 25.7%
    * - Registers, data
      - 3748
-     - 1.315
-     - 0.680
+     - 1.307
+     - 0.673
      - 0.000
-     - 1.995
-     - 15.6%
+     - 1.980
+     - 15.5%
    * - Combinational logic
-     - 26557
-     - 2.276
-     - 3.509
+     - 26374
+     - 2.218
+     - 3.498
      - 0.000
-     - 5.784
-     - 45.2%
+     - 5.716
+     - 44.7%
    * - Leakage, LVT cells
      - 
      - 0.000
      - 0.000
-     - 0.011
-     - 0.011
+     - 0.010
+     - 0.010
      - 0.1%
    * - Leakage, RVT cells
      - 
@@ -66,22 +66,22 @@ Lane by group
      - 
      - 0.000
      - 0.000
-     - 0.013
-     - 0.013
+     - 0.012
+     - 0.012
      - 0.1%
    * - Clock network (the first three rows)
      - 
      - 
      - 
      - 
-     - 4.990
-     - 39.0%
+     - 5.077
+     - 39.7%
    * - Total
      - 
      - 
      - 
      - 
-     - **12.795**
+     - **12.797**
      - 100%
 
 .. list-table::
@@ -93,10 +93,10 @@ Lane by group
      - Power (mW)
    * - Registers with a load enable
      - 90
-     - 0.071
+     - 0.079
    * - Other registers
      - 3658
-     - 3.178
+     - 3.206
 
 .. list-table::
    :header-rows: 1
@@ -110,31 +110,31 @@ Lane by group
      - 0.213
    * - ``u_cordic.x_q[*][*]``
      - 196
-     - 0.184
+     - 0.183
    * - ``u_cordic.y_q[*][*]``
      - 196
-     - 0.184
+     - 0.183
    * - ``u_cordic.z_q[*][*]``
      - 175
-     - 0.156
+     - 0.155
    * - ``u_path_mac.real_q[*][*]``
      - 144
      - 0.133
    * - ``u_fd_filter.hist_q[*]``
      - 128
-     - 0.123
+     - 0.122
    * - ``u_path_mac.high_q[*][*]``
      - 108
      - 0.101
    * - ``u_path_mac.low_q[*][*]``
      - 108
      - 0.101
-   * - ``u_fd_filter.low_q_q[*][*]``
+   * - ``u_fd_filter.low_i_q[*][*]``
      - 104
      - 0.098
-   * - ``u_fd_filter.high_q_q[*][*]``
+   * - ``u_fd_filter.high_i_q[*][*]``
      - 104
-     - 0.098
+     - 0.097
 
 .. list-table::
    :header-rows: 1
@@ -144,20 +144,20 @@ Lane by group
      - Instances
      - Power (mW)
    * - Hold buffers (hold*)
-     - 1413
+     - 1373
      - 0.112
    * - Repair buffers and inverters (rebuffer*, split*)
-     - 734
-     - 0.646
+     - 801
+     - 0.632
    * - Slew and load buffers (load_slew*, max_length*, wire*)
-     - 3
+     - 6
      - 0.000
    * - Port buffers (input*, output*, port_buffer*)
-     - 281
+     - 284
      - 0.061
    * - Gates remapped by repair (remap*)
-     - 0
-     - 0.000
+     - 1106
+     - 0.112
 
 Lane by unit
 ~~~~~~~~~~~~
@@ -175,84 +175,84 @@ Lane by unit
      - Share
    * - CORDIC
      - 637
-     - 0.587
-     - 0.491
-     - 1.461
+     - 0.585
+     - 0.494
+     - 1.449
      - 0.006
-     - 2.544
-     - 19.9%
+     - 2.533
+     - 19.8%
    * - Delay filter and coefficients
      - 1515
-     - 1.406
-     - 1.005
-     - 2.650
+     - 1.403
+     - 0.988
+     - 2.631
      - 0.009
-     - 5.070
-     - 39.6%
+     - 5.031
+     - 39.3%
    * - Path MAC
      - 522
      - 0.486
-     - 0.282
-     - 1.053
+     - 0.286
+     - 1.031
      - 0.004
-     - 1.825
-     - 14.3%
+     - 1.807
+     - 14.1%
    * - Phase offset
      - 374
-     - 0.362
+     - 0.361
      - 0.065
-     - 0.470
+     - 0.459
      - 0.002
-     - 0.899
-     - 7.0%
+     - 0.886
+     - 6.9%
    * - Gain
      - 76
      - 0.069
-     - 0.052
-     - 0.078
+     - 0.051
+     - 0.073
      - 0.000
-     - 0.200
-     - 1.6%
+     - 0.193
+     - 1.5%
    * - Pipe delays
      - 60
-     - 0.066
+     - 0.073
      - 0.019
-     - 0.009
+     - 0.008
      - 0.000
-     - 0.094
-     - 0.7%
+     - 0.101
+     - 0.8%
    * - Output FIFO
      - 372
-     - 0.055
+     - 0.060
      - 0.012
-     - 0.019
+     - 0.018
      - 0.000
-     - 0.086
+     - 0.091
      - 0.7%
    * - Record register
      - 112
-     - 0.129
-     - 0.068
-     - 0.042
+     - 0.150
+     - 0.065
+     - 0.043
      - 0.001
-     - 0.240
-     - 1.9%
+     - 0.259
+     - 2.0%
    * - Clock gate control
      - 7
-     - 0.009
+     - 0.010
      - 0.001
-     - 0.002
+     - 0.003
      - 0.000
      - 0.013
      - 0.1%
    * - Spare cells
      - 72
-     - 0.081
+     - 0.088
      - 0.000
      - 0.000
      - 0.000
-     - 0.081
-     - 0.6%
+     - 0.088
+     - 0.7%
    * - Scan lockup
      - 1
      - 0.000
@@ -265,20 +265,20 @@ Lane by unit
      - 0
      - 0.000
      - 0.000
-     - 1.741
+     - 1.791
      - 0.002
-     - 1.743
-     - 13.6%
+     - 1.793
+     - 14.0%
    * - Total
      - 
      - 
      - 
      - 
      - 
-     - **12.795**
+     - **12.796**
      - 100%
 
-Logic in the fan-in of more than one unit is shared out evenly among them: 0.090 mW.
+Logic in the fan-in of more than one unit is shared out evenly among them: 0.072 mW.
 
 Top by group
 ~~~~~~~~~~~~
@@ -294,60 +294,60 @@ Top by group
      - Total (mW)
      - Share
    * - Clock tree buffers and inverters
-     - 405
-     - 1.404
-     - 1.946
+     - 421
+     - 1.428
+     - 1.919
      - 0.000
-     - 3.351
+     - 3.347
      - 1.3%
    * - Clock gates
      - 70
-     - 0.219
-     - 0.388
+     - 0.223
+     - 0.387
      - 0.000
-     - 0.608
+     - 0.610
      - 0.2%
    * - Register clock pins
      - 
-     - 3.471
+     - 3.485
      - 0.000
      - 0.000
-     - 3.471
+     - 3.485
      - 1.3%
    * - Registers, data
-     - 5925
-     - 0.601
-     - 0.210
+     - 5933
+     - 0.602
+     - 0.211
      - 0.000
-     - 0.811
+     - 0.812
      - 0.3%
    * - Combinational logic
-     - 31084
-     - 1.310
-     - 2.230
+     - 31510
+     - 1.252
+     - 2.259
      - 0.000
-     - 3.540
+     - 3.510
      - 1.3%
    * - fakeram7_256x32 (estimate)
      - 32
      - 134.472
-     - 0.188
+     - 0.196
      - 4.125
-     - 138.785
+     - 138.793
      - 51.9%
    * - fakeregfile_32x46 (estimate)
      - 3
      - 13.852
-     - 0.023
+     - 0.021
      - 0.387
-     - 14.262
+     - 14.259
      - 5.3%
    * - Lanes (the lane's own run)
      - 8
-     - 102.362
+     - 102.374
      - 0.000
      - 0.000
-     - 102.362
+     - 102.374
      - 38.3%
    * - Leakage, LVT cells
      - 
@@ -367,22 +367,22 @@ Top by group
      - 
      - 0.000
      - 0.000
-     - 0.019
-     - 0.019
+     - 0.025
+     - 0.025
      - 0.0%
    * - Clock network (the first three rows)
      - 
      - 
      - 
      - 
-     - 7.429
+     - 7.442
      - 2.8%
    * - Total
      - 
      - 
      - 
      - 
-     - **267.230**
+     - **267.237**
      - 100%
 
 .. list-table::
@@ -393,11 +393,11 @@ Top by group
      - Registers
      - Power (mW)
    * - Registers with a load enable
-     - 3467
-     - 1.222
+     - 3469
+     - 1.226
    * - Other registers
-     - 2458
-     - 2.248
+     - 2464
+     - 2.259
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +406,12 @@ Top by group
    * - Register clock pins, largest ten by name
      - Registers
      - Power (mW)
+   * - ``gen_carrier[*].u_input_buffer.sample[*]``
+     - 256
+     - 0.331
    * - ``gen_carrier[*].u_history.copy_address[*][*]``
      - 256
      - 0.331
-   * - ``gen_carrier[*].u_input_buffer.sample[*]``
-     - 256
-     - 0.330
    * - ``u_ahb_regs.staged_freq[*]``
      - 272
      - 0.134
@@ -423,19 +423,19 @@ Top by group
      - 0.113
    * - ``u_path_engine.line_base[*][*]``
      - 60
-     - 0.077
+     - 0.078
    * - ``u_core_regs.core_resp_rdata[*]``
      - 46
      - 0.065
-   * - ``u_host_bridge.core_req_wdata[*]``
+   * - ``u_path_engine.write_rate_data[*]``
      - 46
      - 0.064
-   * - ``u_path_engine.write_rate_data[*]``
+   * - ``u_host_bridge.core_req_wdata[*]``
      - 46
      - 0.064
    * - ``u_path_engine.tap_limit[*][*]``
      - 48
-     - 0.063
+     - 0.064
 
 .. list-table::
    :header-rows: 1
@@ -445,20 +445,20 @@ Top by group
      - Instances
      - Power (mW)
    * - Hold buffers (hold*)
-     - 3768
-     - 0.244
+     - 3562
+     - 0.183
    * - Repair buffers and inverters (rebuffer*, split*)
-     - 9358
-     - 1.972
+     - 9707
+     - 2.041
    * - Slew and load buffers (load_slew*, max_length*, wire*)
-     - 3148
-     - 0.598
+     - 3147
+     - 0.604
    * - Port buffers (input*, output*, port_buffer*)
-     - 389
+     - 386
      - 0.016
    * - Gates remapped by repair (remap*)
-     - 123
-     - 0.019
+     - 87
+     - 0.004
 
 Top by block
 ~~~~~~~~~~~~
@@ -478,49 +478,49 @@ Top by block
      - 2776
      - 0.915
      - 0.040
-     - 0.224
-     - 0.011
+     - 0.222
+     - 0.012
      - 1.190
      - 0.4%
    * - History address and write data
      - 912
      - 0.551
-     - 0.170
-     - 0.655
-     - 0.003
-     - 1.379
+     - 0.169
+     - 0.664
+     - 0.004
+     - 1.388
      - 0.5%
    * - Path engine
-     - 1074
-     - 1.343
-     - 0.599
-     - 0.684
+     - 1077
+     - 1.354
+     - 0.601
+     - 0.666
      - 0.004
-     - 2.630
+     - 2.625
      - 1.0%
    * - Host bridge and registers
-     - 1003
-     - 0.478
+     - 1005
+     - 0.480
      - 0.001
-     - 0.011
-     - 0.004
-     - 0.494
+     - 0.013
+     - 0.005
+     - 0.499
      - 0.2%
    * - Clock controllers, resets, strobe
-     - 62
-     - 0.070
+     - 65
+     - 0.074
      - 0.001
-     - 0.024
+     - 0.021
      - 0.001
-     - 0.096
+     - 0.097
      - 0.0%
    * - Spare cells
      - 96
-     - 0.114
+     - 0.110
      - 0.000
      - 0.000
      - 0.000
-     - 0.114
+     - 0.111
      - 0.0%
    * - Scan lockup
      - 2
@@ -534,41 +534,41 @@ Top by block
      - 0
      - 0.000
      - 0.000
-     - 3.960
-     - 0.007
-     - 3.966
+     - 3.958
+     - 0.006
+     - 3.964
      - 1.5%
    * - Top logic into the lanes
      - 0
      - 0.000
      - 0.000
-     - 1.941
-     - 0.010
-     - 1.951
+     - 1.922
+     - 0.015
+     - 1.937
      - 0.7%
    * - fakeram7_256x32 (estimate)
      - 0
      - 0.000
      - 0.000
-     - 134.660
+     - 134.668
      - 4.125
-     - 138.785
+     - 138.793
      - 51.9%
    * - fakeregfile_32x46 (estimate)
      - 0
      - 0.000
      - 0.000
-     - 13.875
+     - 13.873
      - 0.387
-     - 14.262
+     - 14.259
      - 5.3%
    * - Lanes (the lane's own run)
      - 0
      - 0.000
      - 0.000
-     - 102.362
+     - 102.374
      - 0.000
-     - 102.362
+     - 102.374
      - 38.3%
    * - Total
      - 
@@ -576,10 +576,10 @@ Top by block
      - 
      - 
      - 
-     - **267.229**
+     - **267.237**
      - 100%
 
-Logic in the fan-in of more than one unit is shared out evenly among them: 0.057 mW.
+Logic in the fan-in of more than one unit is shared out evenly among them: 0.068 mW.
 
 Workload
 ~~~~~~~~
@@ -592,8 +592,8 @@ Workload
      - Share of clk_core cycles
      - Valid flag
    * - Lane clock gate open
-     - 0.862
-     - ``u_clock_gate`` enable (gated pulses in 0.862 of cycles)
+     - 1.000
+     - ``u_clock_gate`` enable (gated pulses in 1.000 of cycles)
    * - Record register
      - 0.716
      - ``tag_q[0][2]``

@@ -1,4 +1,4 @@
-Power by group and unit, runs/51. Written by ``scripts/power_groups.py``.
+Power by group and unit, runs/61. Written by ``scripts/power_groups.py``.
 
 Lane by group
 ~~~~~~~~~~~~~
@@ -14,39 +14,39 @@ Lane by group
      - Total (mW)
      - Share
    * - Clock tree buffers and inverters
-     - 250
-     - 0.560
-     - 1.099
+     - 224
+     - 0.541
+     - 1.110
      - 0.000
-     - 1.659
-     - 14.1%
+     - 1.651
+     - 14.0%
    * - Clock gates
      - 27
-     - 0.084
-     - 0.123
+     - 0.088
+     - 0.121
      - 0.000
-     - 0.206
+     - 0.209
      - 1.8%
    * - Register clock pins
      - 
-     - 3.271
+     - 3.324
      - 0.000
      - 0.000
-     - 3.271
-     - 27.9%
+     - 3.324
+     - 28.2%
    * - Registers, data
      - 3748
-     - 1.321
-     - 0.647
+     - 1.322
+     - 0.622
      - 0.000
-     - 1.968
-     - 16.8%
+     - 1.944
+     - 16.5%
    * - Combinational logic
-     - 31309
-     - 1.434
-     - 3.177
+     - 31504
+     - 1.431
+     - 3.191
      - 0.000
-     - 4.611
+     - 4.622
      - 39.3%
    * - Leakage, LVT cells
      - 
@@ -74,14 +74,14 @@ Lane by group
      - 
      - 
      - 
-     - 5.137
-     - 43.8%
+     - 5.184
+     - 44.0%
    * - Total
      - 
      - 
      - 
      - 
-     - **11.740**
+     - **11.773**
      - 100%
 
 .. list-table::
@@ -93,10 +93,10 @@ Lane by group
      - Power (mW)
    * - Registers with a load enable
      - 90
-     - 0.075
+     - 0.084
    * - Other registers
      - 3658
-     - 3.196
+     - 3.241
 
 .. list-table::
    :header-rows: 1
@@ -107,13 +107,13 @@ Lane by group
      - Power (mW)
    * - ``u_phase_offset.term_q[*][*]``
      - 216
-     - 0.214
+     - 0.215
    * - ``u_cordic.x_q[*][*]``
      - 196
      - 0.183
    * - ``u_cordic.y_q[*][*]``
      - 196
-     - 0.183
+     - 0.182
    * - ``u_cordic.z_q[*][*]``
      - 175
      - 0.156
@@ -122,17 +122,17 @@ Lane by group
      - 0.133
    * - ``u_fd_filter.hist_q[*]``
      - 128
-     - 0.122
-   * - ``u_path_mac.low_q[*][*]``
-     - 108
-     - 0.101
+     - 0.124
    * - ``u_path_mac.high_q[*][*]``
      - 108
      - 0.101
-   * - ``u_fd_filter.low_i_q[*][*]``
+   * - ``u_path_mac.low_q[*][*]``
+     - 108
+     - 0.101
+   * - ``u_fd_filter.high_q_q[*][*]``
      - 104
      - 0.099
-   * - ``u_fd_filter.low_q_q[*][*]``
+   * - ``u_fd_filter.high_i_q[*][*]``
      - 104
      - 0.098
 
@@ -144,20 +144,20 @@ Lane by group
      - Instances
      - Power (mW)
    * - Hold buffers (hold*)
-     - 1341
-     - 0.115
+     - 1532
+     - 0.125
    * - Repair buffers and inverters (rebuffer*, split*)
-     - 513
-     - 0.436
+     - 660
+     - 0.475
    * - Slew and load buffers (load_slew*, max_length*, wire*)
-     - 8
+     - 6
      - 0.000
    * - Port buffers (input*, output*, port_buffer*)
-     - 284
-     - 0.061
+     - 281
+     - 0.059
    * - Gates remapped by repair (remap*)
-     - 143
-     - 0.026
+     - 54
+     - 0.014
 
 Lane by unit
 ~~~~~~~~~~~~
@@ -176,83 +176,83 @@ Lane by unit
    * - CORDIC
      - 637
      - 0.585
-     - 0.466
-     - 1.096
+     - 0.460
+     - 1.103
      - 0.004
      - 2.151
      - 18.3%
    * - Delay filter and coefficients
      - 1515
-     - 1.410
-     - 1.014
-     - 2.143
+     - 1.413
+     - 1.004
+     - 2.160
      - 0.009
-     - 4.577
+     - 4.586
      - 39.0%
    * - Path MAC
      - 522
-     - 0.486
-     - 0.278
-     - 0.849
+     - 0.489
+     - 0.275
+     - 0.845
      - 0.003
-     - 1.617
-     - 13.8%
+     - 1.612
+     - 13.7%
    * - Phase offset
      - 374
      - 0.364
      - 0.061
-     - 0.391
-     - 0.002
-     - 0.819
-     - 7.0%
+     - 0.385
+     - 0.003
+     - 0.813
+     - 6.9%
    * - Gain
      - 76
      - 0.069
-     - 0.051
-     - 0.063
+     - 0.050
+     - 0.060
      - 0.000
-     - 0.183
-     - 1.6%
+     - 0.179
+     - 1.5%
    * - Pipe delays
      - 60
-     - 0.069
+     - 0.077
      - 0.020
      - 0.007
      - 0.000
-     - 0.096
-     - 0.8%
+     - 0.104
+     - 0.9%
    * - Output FIFO
      - 372
-     - 0.058
+     - 0.063
      - 0.012
-     - 0.014
+     - 0.016
      - 0.000
-     - 0.083
-     - 0.7%
+     - 0.090
+     - 0.8%
    * - Record register
      - 112
-     - 0.137
-     - 0.064
-     - 0.045
+     - 0.160
+     - 0.063
+     - 0.043
      - 0.001
-     - 0.247
-     - 2.1%
+     - 0.267
+     - 2.3%
    * - Clock gate control
      - 7
      - 0.010
      - 0.001
-     - 0.003
+     - 0.002
      - 0.000
      - 0.014
      - 0.1%
    * - Spare cells
      - 72
-     - 0.083
+     - 0.094
      - 0.000
      - 0.000
      - 0.000
-     - 0.083
-     - 0.7%
+     - 0.094
+     - 0.8%
    * - Scan lockup
      - 1
      - 0.000
@@ -265,20 +265,20 @@ Lane by unit
      - 0
      - 0.000
      - 0.000
-     - 1.866
+     - 1.860
      - 0.002
-     - 1.868
-     - 15.9%
+     - 1.862
+     - 15.8%
    * - Total
      - 
      - 
      - 
      - 
      - 
-     - **11.739**
+     - **11.773**
      - 100%
 
-Logic in the fan-in of more than one unit is shared out evenly among them: 0.047 mW.
+Logic in the fan-in of more than one unit is shared out evenly among them: 0.078 mW.
 
 Top by group
 ~~~~~~~~~~~~
@@ -294,61 +294,61 @@ Top by group
      - Total (mW)
      - Share
    * - Clock tree buffers and inverters
-     - 494
-     - 1.937
-     - 2.198
+     - 394
+     - 1.531
+     - 2.059
      - 0.000
-     - 4.135
-     - 1.6%
+     - 3.589
+     - 1.4%
    * - Clock gates
      - 70
-     - 0.248
-     - 0.344
+     - 0.233
+     - 0.389
      - 0.000
-     - 0.592
+     - 0.622
      - 0.2%
    * - Register clock pins
      - 
-     - 3.679
+     - 3.687
      - 0.000
      - 0.000
-     - 3.679
+     - 3.687
      - 1.4%
    * - Registers, data
-     - 5925
+     - 5933
      - 0.601
-     - 0.213
+     - 0.215
      - 0.000
-     - 0.814
+     - 0.816
      - 0.3%
    * - Combinational logic
-     - 31907
-     - 1.314
-     - 2.128
+     - 32226
+     - 1.370
+     - 2.244
      - 0.000
-     - 3.443
-     - 1.3%
+     - 3.614
+     - 1.4%
    * - fakeram7_256x32 (estimate)
      - 32
      - 134.549
-     - 0.201
+     - 0.197
      - 4.125
-     - 138.875
+     - 138.871
      - 53.5%
    * - fakeregfile_32x46 (estimate)
      - 3
      - 13.864
-     - 0.024
+     - 0.020
      - 0.387
-     - 14.275
+     - 14.271
      - 5.5%
    * - Lanes (the lane's own run)
      - 8
-     - 93.917
+     - 94.184
      - 0.000
      - 0.000
-     - 93.917
-     - 36.2%
+     - 94.184
+     - 36.3%
    * - Leakage, LVT cells
      - 
      - 0.000
@@ -367,22 +367,22 @@ Top by group
      - 
      - 0.000
      - 0.000
-     - 0.026
-     - 0.026
+     - 0.035
+     - 0.035
      - 0.0%
    * - Clock network (the first three rows)
      - 
      - 
      - 
      - 
-     - 8.405
-     - 3.2%
+     - 7.899
+     - 3.0%
    * - Total
      - 
      - 
      - 
      - 
-     - **259.777**
+     - **259.712**
      - 100%
 
 .. list-table::
@@ -393,11 +393,11 @@ Top by group
      - Registers
      - Power (mW)
    * - Registers with a load enable
-     - 3467
+     - 3469
      - 1.282
    * - Other registers
-     - 2458
-     - 2.397
+     - 2464
+     - 2.406
 
 .. list-table::
    :header-rows: 1
@@ -411,13 +411,13 @@ Top by group
      - 0.353
    * - ``gen_carrier[*].u_input_buffer.sample[*]``
      - 256
-     - 0.353
+     - 0.352
    * - ``u_ahb_regs.staged_freq[*]``
      - 272
      - 0.135
    * - ``gen_carrier[*].u_input_buffer.debt[*]``
      - 80
-     - 0.121
+     - 0.120
    * - ``gen_carrier[*].u_input_buffer.storage[*][*]``
      - 2048
      - 0.120
@@ -427,15 +427,15 @@ Top by group
    * - ``u_core_regs.core_resp_rdata[*]``
      - 46
      - 0.069
-   * - ``u_path_engine.write_rate_data[*]``
+   * - ``u_host_bridge.core_req_wdata[*]``
      - 46
      - 0.068
-   * - ``u_host_bridge.core_req_wdata[*]``
+   * - ``u_path_engine.write_rate_data[*]``
      - 46
      - 0.068
    * - ``u_path_engine.tap_limit[*][*]``
      - 48
-     - 0.068
+     - 0.067
 
 .. list-table::
    :header-rows: 1
@@ -445,20 +445,20 @@ Top by group
      - Instances
      - Power (mW)
    * - Hold buffers (hold*)
-     - 4574
-     - 0.294
+     - 3666
+     - 0.169
    * - Repair buffers and inverters (rebuffer*, split*)
-     - 8991
-     - 1.741
+     - 9523
+     - 1.965
    * - Slew and load buffers (load_slew*, max_length*, wire*)
-     - 3504
-     - 0.703
+     - 4065
+     - 0.835
    * - Port buffers (input*, output*, port_buffer*)
-     - 391
+     - 384
      - 0.016
    * - Gates remapped by repair (remap*)
-     - 116
-     - 0.015
+     - 277
+     - 0.012
 
 Top by block
 ~~~~~~~~~~~~
@@ -476,110 +476,110 @@ Top by block
      - Share
    * - Input buffers
      - 2776
-     - 0.966
+     - 0.963
      - 0.040
-     - 0.231
-     - 0.015
-     - 1.252
+     - 0.243
+     - 0.019
+     - 1.266
      - 0.5%
    * - History address and write data
      - 912
-     - 0.586
-     - 0.171
-     - 0.651
-     - 0.004
-     - 1.412
-     - 0.5%
-   * - Path engine
-     - 1074
-     - 1.434
-     - 0.601
-     - 0.707
-     - 0.004
-     - 2.746
-     - 1.1%
-   * - Host bridge and registers
-     - 1003
-     - 0.494
-     - 0.001
-     - 0.018
+     - 0.585
+     - 0.173
+     - 0.678
      - 0.005
-     - 0.518
+     - 1.441
+     - 0.6%
+   * - Path engine
+     - 1077
+     - 1.438
+     - 0.601
+     - 0.649
+     - 0.004
+     - 2.691
+     - 1.0%
+   * - Host bridge and registers
+     - 1005
+     - 0.495
+     - 0.001
+     - 0.024
+     - 0.005
+     - 0.526
      - 0.2%
    * - Clock controllers, resets, strobe
-     - 62
-     - 0.074
+     - 65
+     - 0.079
      - 0.001
-     - 0.022
-     - 0.001
-     - 0.097
+     - 0.021
+     - 0.002
+     - 0.102
      - 0.0%
    * - Spare cells
      - 96
-     - 0.124
+     - 0.128
      - 0.000
      - 0.000
      - 0.000
-     - 0.125
+     - 0.128
      - 0.0%
    * - Scan lockup
      - 2
-     - 0.001
      - 0.000
      - 0.000
      - 0.000
-     - 0.001
+     - 0.000
+     - 0.000
      - 0.0%
    * - Clock tree and gates
      - 0
      - 0.000
      - 0.000
-     - 4.728
+     - 4.212
      - 0.007
-     - 4.735
-     - 1.8%
+     - 4.219
+     - 1.6%
    * - Top logic into the lanes
      - 0
      - 0.000
      - 0.000
-     - 1.812
-     - 0.013
-     - 1.825
-     - 0.7%
+     - 1.998
+     - 0.016
+     - 2.014
+     - 0.8%
    * - fakeram7_256x32 (estimate)
      - 0
      - 0.000
      - 0.000
-     - 134.750
+     - 134.746
      - 4.125
-     - 138.875
+     - 138.871
      - 53.5%
    * - fakeregfile_32x46 (estimate)
      - 0
      - 0.000
      - 0.000
-     - 13.888
+     - 13.884
      - 0.387
-     - 14.275
+     - 14.271
      - 5.5%
    * - Lanes (the lane's own run)
      - 0
      - 0.000
      - 0.000
-     - 93.917
+     - 94.184
      - 0.000
-     - 93.917
-     - 36.2%
+     - 94.184
+     - 36.3%
    * - Total
      - 
      - 
      - 
      - 
      - 
-     - **259.776**
+     - **259.712**
      - 100%
 
-Logic in the fan-in of more than one unit is shared out evenly among them: 0.060 mW.
+Logic in the fan-in of more than one unit is shared out evenly among them: 0.053 mW.
 
 Workload
 ~~~~~~~~
@@ -592,8 +592,8 @@ Workload
      - Share of clk_core cycles
      - Valid flag
    * - Lane clock gate open
-     - 0.862
-     - ``u_clock_gate`` enable (gated pulses in 0.862 of cycles)
+     - 1.000
+     - ``u_clock_gate`` enable (gated pulses in 1.000 of cycles)
    * - Record register
      - 0.672
      - ``tag_q[0][2]``

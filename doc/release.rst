@@ -12,17 +12,28 @@ of 1.1 and makes the metal-only change on it.
 Release 1.3
 -----------
 
-Release 1.3 is commit ``7a8b6debd3f328002a35e106044e5bcaa588cf41``. It carries two speed grades of the
-same design, signed off at that commit: ``clk_core`` at 1.125 GHz
+Release 1.3 is the commit that the hand-off's manifest records, named by
+its full hash in the README's 'Releases' table. It carries two speed grades
+of the same design, signed off at that commit: ``clk_core`` at 1.125 GHz
 (``zomba_lane``, ``zomba_fe``) and at 1.2 GHz (``zomba_lane_1200``,
 ``zomba_fe_1200``). ID reads 0x5A4F_1300 at both. The ports, the register
 map, the outlines and the pins are those of release 1.2 at both grades, so
 either grade takes release 1.2's place in the chip.
 
-Commit ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``, signed off as release
-1.3 before, is withdrawn: its RTL has four faults, which lose or corrupt
-data or stall the bus, and its 1.2 GHz hand-off times ``clk_core`` at
-1.125 GHz (runs/53). Nothing of it went further than its hand-off.
+Three commits signed off as release 1.3 before are withdrawn. Nothing of
+them went further than their hand-offs, and ID reads 0x5A4F_1300 on all of
+them, so the commit tells them apart.
+
+* ``c73082af235b1f3bcf48a03f6a96b700636ee40b``: a COMMIT decoded at the
+  ``hclk`` edge at which ``rst_core_n`` was asserted could get ERROR and
+  still apply after the release, or OKAY and never apply (runs/60).
+* ``7a8b6debd3f328002a35e106044e5bcaa588cf41``: after a short
+  ``rst_smp_n`` every lane wrote the periods under way before the start,
+  each deciding from its own synchronizers, and a COMMIT written during a
+  core reset was taken (runs/57).
+* ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``: four RTL faults, which
+  lose or corrupt data or stall the bus, and a 1.2 GHz hand-off that times
+  ``clk_core`` at 1.125 GHz (runs/53).
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -77,10 +88,29 @@ What changed and why
      - The page flipped at the commit, and a core reset had made page 0
        active, so the host's page 1 stayed out and the replaced one went
        live (runs/53).
-   * - After a sample reset one register holds every lane's enable low from
-       the next pop until the start.
+   * - From the ``clk_core`` edge after a sample reset is asserted until two
+       cycles after the start's pop, one register holds the core logic of
+       every lane in reset (specification, section 'Resets').
      - Lanes wrote outputs before the start, each from its own synchronizer,
-       so a lane could stay a period behind the others (runs/53).
+       so a lane could stay a period behind the others (runs/53). A first
+       repair held the lanes' enables from the next pop, which left the
+       periods already under way to each lane's own FIFO reset state: after
+       a short pulse every lane wrote them before the start, and one whose
+       synchronizer resolved late could skip one (runs/57).
+   * - A write of 1 to CTRL.COMMIT while the core domain is in reset gets the
+       two-cycle ERROR and requests nothing.
+     - It answered OKAY, and the commit applied after the release (runs/57).
+   * - The AHB slave and the host bridge read the core reset from one
+       register in ``hclk``, which STATUS.CORE_RESET shows (specification,
+       section 'Commit').
+     - Each flop of the slave's decision on a transfer read the reset
+       synchronizer, which asserts asynchronously, so a COMMIT decoded at
+       the edge of the assertion could get ERROR and still apply, or OKAY
+       and never apply (runs/60).
+   * - The shortest legal pulse of ``rst_core_n`` and ``rst_smp_n`` is
+       322 ps (interface, section 'Resets').
+     - The documents said that a pulse of any length has the whole effect,
+       while a runt pulse may clear some synchronizers and not others.
    * - Writes to ID and STATUS get the two-cycle ERROR.
      - They answered OKAY (runs/53).
    * - The hand-off's SDCs set the grade's ``clk_core`` period by
@@ -92,6 +122,13 @@ What changed and why
      - Each repair has a test that fails on the withdrawn RTL, and
        ``restart_pulse_taken`` catches the mutants that the output hold hid
        from ``reset_core`` (runs/53).
+   * - Bench runs ``output_start_pulse``, ``commit_in_reset`` and
+       ``commit_reset_race``, the lane's assertion
+       ``sum_meets_writable_fifo`` and a monitor of every lane's path sums
+       (``tb/lane_sum_monitor.sv``), and ``make commit-reset-race``, which
+       holds the slave's request flops one ``hclk`` edge late.
+     - Each repair of runs/57 and runs/60 has a test that fails on the RTL
+       before it.
    * - The tree stage places the clock roots again after the tree is built.
      - The tree builder had moved the 1.2 GHz core's gate and OR 70 um from
        its scan gate, and the top's hold buffers came to 15.35% of its cell
@@ -101,17 +138,18 @@ Sign-off
 ~~~~~~~~
 
 ``make signoff RECORD=1`` and ``make signoff GRADE=1200 RECORD=1
-OUTLINE_REFERENCE_BUILD=...``, run side by side at 4 threads and 7 cores
-each on fresh clones of commit 306b9a3 into empty build folders, gave
-SIGNOFF PASS on all four configurations with every power goal met, every
-own check passing and both grades' LEF views equal, and wrote
-``runs/signoff.csv`` (runs/55). ``make signoff RELEASE=1`` and ``make
-signoff GRADE=1200 RELEASE=1`` on the release commit passed under the
-release bars at all four, rebuilding nothing, with every recorded figure
-within the record and every own check passing (runs/56).
+OUTLINE_REFERENCE_BUILD=...``, run side by side at 4 threads and 4 cores
+each on clones of commit a6707bd, gave SIGNOFF PASS on all four
+configurations with every power goal met, every own check passing and both
+grades' LEF views equal, and wrote ``runs/signoff.csv`` (runs/61). They ran
+in the build folders of the record of runs/58, whose lanes they kept, since
+the lanes' inputs were unchanged; each top was built again from its
+synthesis.
 
 Figures against 1.2
 ~~~~~~~~~~~~~~~~~~~
+
+Figures of runs/61; those of release 1.2 (runs/39) in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -122,64 +160,69 @@ Figures against 1.2
      - 1.2 GHz
    * - Setup at SS, sign-off, lane and top
      - 0
-     - +14.7 ps and +91.7 ps (+12.2 and +51.7 ps)
-     - +12.3 ps and +40.0 ps
+     - +18.6 ps and +53.5 ps (+12.2 and +51.7 ps)
+     - +12.4 ps and +54.9 ps
    * - Hold at FF, sign-off, lane and top
      - 0
-     - +10.1 ps and +9.4 ps (+8.3 and +7.0 ps)
-     - +9.6 ps and +5.3 ps
+     - +6.0 ps and +9.7 ps (+8.3 and +7.0 ps)
+     - +9.0 ps and +9.1 ps
    * - Flat setup at SS, hold at FF
      - 0
-     - +7.2 ps, +10.1 ps (+4.0 ps, +8.5 ps)
-     - +6.4 ps, +9.9 ps
+     - +12.1 ps, +10.0 ps (+4.0 ps, +8.5 ps)
+     - +4.9 ps, +9.4 ps
    * - Power at TT in the workload: lane, chip, the top's own cells
      - 13.0, 280 and 13.0 mW; at 1.2 GHz 12.87, 268.9 and 12.85 mW
-     - 12.74, 267.1 and 12.08 mW (12.80, 267.9 and 12.43 mW)
-     - 11.74, 259.3 and 12.24 mW
+     - 12.80, 267.2 and 11.81 mW (12.80, 267.9 and 12.43 mW)
+     - 11.77, 259.7 and 12.39 mW
    * - Lane placed, routed
      - 58%, band 56% to 60% placed
-     - 59.0%, 60.2% (58.9%, 60.4%)
-     - 56.3%, 57.8%
+     - 58.6%, 60.6% (58.9%, 60.4%)
+     - 56.2%, 58.4%
    * - Hold buffers, lane and top
      - under 10%
-     - 2.18% and 6.69% (2.08% and 7.00%)
-     - 2.03% and 5.78%
+     - 2.02% and 5.73% (2.08% and 7.00%)
+     - 2.33% and 5.79%
    * - SLVT share, lane and top
      - at most 32%
-     - 6.8% and 4.4% (6.9% and 2.8%)
-     - 6.3% and 4.8%
+     - 6.8% and 4.9% (6.9% and 2.8%)
+     - 6.0% and 6.0%
    * - ``clk_core`` insertion, flat at SS
      - 595 ps
-     - 496.2 ps (530.1 ps)
-     - 547.6 ps
+     - 483.8 ps (530.1 ps)
+     - 499.0 ps
    * - Skew apart from the offsets, SS and FF
      - 100 ps
-     - 32.8 and 30.3 ps (36.5 and 32.6 ps)
-     - 34.2 and 30.5 ps
+     - 34.7 and 30.5 ps (36.5 and 32.6 ps)
+     - 35.4 and 32.7 ps
    * - MACRO_EARLY, worst pin against plan, SS and FF
      - 20 ps
-     - 6.2 and 8.4 ps (14.8 and 12.0 ps)
-     - 6.5 and 9.8 ps
+     - 9.3 and 9.2 ps (14.8 and 12.0 ps)
+     - 14.1 and 7.9 ps
    * - Static drop, lane and top
      - 1.0%, 2.0%
-     - 0.32% and 1.02% (0.40% and 1.02%)
-     - 0.27% and 1.02%
+     - 0.39% and 1.03% (0.40% and 1.02%)
+     - 0.42% and 1.02%
    * - Workload rate, read address to path sum
      - 61.44 Msps, 12 cycles
      - 61.44 Msps, 10 cycles (the same)
      - 61.44 Msps, 10 cycles
    * - Cells, lane synthesized and routed
      -
-     - 27,586 and 30,479 (27,497 and 30,553)
-     - 32,438 and 35,334
+     - 27,462 and 30,371 (27,497 and 30,553)
+     - 32,317 and 35,503
    * - Cells, top synthesized and routed
      -
-     - 19,475 and 38,163 (19,398 and 37,626)
-     - 19,440 and 37,516
+     - 19,683 and 37,934 (19,398 and 37,626)
+     - 19,456 and 38,623
    * - Spare cells, lane and top
      - 1% to 2%
-     - 1.40% and 1.38% (1.40% and 1.38%)
-     - 1.46% and 1.41%
+     - 1.41% and 1.40% (1.40% and 1.38%)
+     - 1.46% and 1.36%
+   * - Mutants caught by the design's own bench, all and in control, lane
+       and top
+     - 26 of 30, 14 of 20
+     - 28 and 16, 26 and 19
+     - 28 and 16, 26 and 19
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -197,11 +240,20 @@ Known limitations
 * ``restart_pulse_taken`` catches lane mutant 96 only if the kept record's
   write lands in the nine cycles in which the restarted output FIFO takes
   writes; at 1.125 GHz it lands on the first of them (runs/53).
+* The top's mutant count by its own bench, 26 of 30, is at the release bar:
+  mutant 6, in the COMMIT refusal, is caught by the extra run
+  ``commit_in_reset`` alone (runs/61).
+* The specification's 'Known limits of the reset rules' lists two cases:
+  each lane's first flop of the stream stop decides whether a sample whose
+  path sum ended just before a sample reset leaves before the gap, so at an
+  assertion near an ``smp_clk`` edge one carrier can give one sample more
+  than another; and each lane's root clock gate stays open from a sample
+  reset to the start, so a lane draws clock power that the workload's
+  figures do not show.
 * The bench drives the strobe only at ``clk_core`` edges, so the phase at
   which a strobe 14.5 ns late is accepted at 1.125 GHz as well (the
   accepted strobe less than 0.28 ns before its sampling edge) is stated in
   the interface and not run.
-* The power tables by group are those of runs/51's layouts.
 * Those of 1.2 on the memory views, the RC rules, the port budget
   procedures and the drop limits still hold. The memories' power, and so
   the chip's, is an estimate from their abstract models.

@@ -1768,11 +1768,12 @@ came to 9.98%, at the edge of their budget, and the insertion at SS to
 572.8 ps (runs/45). Both came from the clock roots, which the placer had
 put 50 um east of the middle, and the roots are now placed (see 'Clock
 tree and skew schedule'). With them placed before the tree and again after
-it, and release 1.2's pins, the grade's top has 5.78% of hold buffers and
-547.6 ps of insertion, and the offset is built 6.5 ps and 9.8 ps off plan
-at worst after the trim, 10.0 ps and 13.9 ps before it (runs/55). The trim
-corrects the offset pin by pin where the routed register tree arrives
-unevenly across the die. The first layout shows no multi-register loop and
+it, and release 1.2's pins, the grade's top has 5.79% of hold buffers and
+499.0 ps of insertion, and the offset is built 14.1 ps and 7.9 ps off plan
+at worst at SS and FF (runs/61). The trim corrects the offset pin by pin
+where the routed register tree arrives unevenly across the die, and keeps
+the layout before it where its result comes out further off plan, as at
+this grade in runs/61 (16.9 ps at SS). The first layout shows no multi-register loop and
 no fixed latency beside a short stage, so no other offset is added.
 
 Threshold recovery
