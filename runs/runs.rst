@@ -36,7 +36,8 @@ DRC are blank until the run reaches the stage that measures them. Records:
 ``58-release-1.3-record-output-hold.rst``,
 ``59-release-1.3-release-output-hold.rst``,
 ``60-commit-race-at-core-reset.rst``,
-``61-release-1.3-record-commit-decision.rst``. From
+``61-release-1.3-record-commit-decision.rst``,
+``62-release-1.3-release-commit-decision.rst``. From
 runs/11 on, every layout step ran at 4 threads and the sign-off command at 4 cores (the top's sign-off of runs/11
 at 6).
 
@@ -1397,3 +1398,23 @@ at 6).
      - 0
      - 0
      - 5,158
+   * - 62
+     - 81554c6, runs/61's build folders
+     - both
+     - release, 1.125 GHz: SIGNOFF PASS under the release bars on lane and top, own checks pass, record check 17 of 17 and 18 of 18, nothing rebuilt
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 62
+     - 81554c6, runs/61's build folders, GRADE=1200
+     - both
+     - release, 1.2 GHz: SIGNOFF PASS under the release bars on lane and top, own checks pass, record check 17 of 17 and 18 of 18, nothing rebuilt
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
