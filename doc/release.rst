@@ -12,8 +12,8 @@ of 1.1 and makes the metal-only change on it.
 Release 1.3
 -----------
 
-Release 1.3 is the commit that the hand-off's manifest records, named by
-its full hash in the README's 'Releases' table. It carries two speed grades
+Release 1.3 is commit ``81554c68729cbdbc510ced34b2edb1ed048e9bbd``, which
+the hand-off's manifest records. It carries two speed grades
 of the same design, signed off at that commit: ``clk_core`` at 1.125 GHz
 (``zomba_lane``, ``zomba_fe``) and at 1.2 GHz (``zomba_lane_1200``,
 ``zomba_fe_1200``). ID reads 0x5A4F_1300 at both. The ports, the register
@@ -144,7 +144,10 @@ configurations with every power goal met, every own check passing and both
 grades' LEF views equal, and wrote ``runs/signoff.csv`` (runs/61). They ran
 in the build folders of the record of runs/58, whose lanes they kept, since
 the lanes' inputs were unchanged; each top was built again from its
-synthesis.
+synthesis. ``make signoff RELEASE=1`` and ``make signoff GRADE=1200
+RELEASE=1`` on the release commit passed under the release bars at all
+four, rebuilding nothing, with every recorded figure within the record and
+every own check passing (runs/62).
 
 Figures against 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -457,14 +460,22 @@ from an existing clone. The make command of each release is:
      - Command
      - Record
    * - 1.3, 1.125 GHz
-     - ``7a8b6debd3f328002a35e106044e5bcaa588cf41``
+     - ``81554c68729cbdbc510ced34b2edb1ed048e9bbd``
      - ``make signoff THREADS=4``
-     - runs/55, runs/56
+     - runs/61, runs/62
    * - 1.3, 1.2 GHz
-     - ``7a8b6debd3f328002a35e106044e5bcaa588cf41``
+     - ``81554c68729cbdbc510ced34b2edb1ed048e9bbd``
      - ``make signoff GRADE=1200 THREADS=4 OUTLINE_REFERENCE_BUILD=FOLDER``,
        with the 1.125 GHz build of the same commit in FOLDER, so that its
        LEF views are compared
+     - runs/61, runs/62
+   * - 1.3 as signed off third, withdrawn
+     - ``c73082af235b1f3bcf48a03f6a96b700636ee40b``
+     - as 1.3; its fault is in runs/60
+     - runs/58, runs/59
+   * - 1.3 as signed off second, withdrawn
+     - ``7a8b6debd3f328002a35e106044e5bcaa588cf41``
+     - as 1.3; its faults are in runs/57
      - runs/55, runs/56
    * - 1.3 as first signed off, withdrawn
      - ``ebf2270fbd631680d1dc71630be10a5a9acc8ab0``
